@@ -1,0 +1,469 @@
+Whipcord-DPC specification
+==========================
+
+Whipcord-DPC is one dose proximity corrector of the imager's data-path ASIC.
+It takes the rasterizer's target bitmap, corrects the dose of every pixel in
+bands of 64 rows by 192 columns, and sends an 8-bit dose per pixel to the
+modulator formatter. It runs on ``core_clk`` at 1.47 GHz (680 ps) in ASAP7.
+The block is one top level, ``dpc_top``, which holds 24 plane banks and twelve
+copies of one hardened engine tile, ``dpc_tile``.
+
+This document holds the exact rules. Where it differs from the architecture
+plan, this document wins. The ports, registers and beat formats are in the
+interface description.
+
+Pixel format
+------------
+
+Every pixel is a 16-bit word in the plane banks.
+
+========  =========  ==========================================================
+Bits      Field      Meaning
+========  =========  ==========================================================
+7:0       dose       unsigned, 0 to 255
+14:8      residue    two's complement, -64 to 63, in units of 2 LSB of dose
+15        target     1 selects ``LEVEL`` as the wanted dose, 0 selects zero
+========  =========  ==========================================================
+
+Arithmetic
+----------
+
+A pass visits every pixel of the swath. For the pixel at row ``r`` and column
+``c`` it computes, with integer arithmetic and ``floor`` rounding toward minus
+infinity:
+
+1. Update. For each pixel of the 5 by 5 window around ``(r, c)``::
+
+      u = clamp(dose + floor((GAIN * residue + 8) / 16), 0, 255)
+
+   ``GAIN`` is unsigned 6-bit in units of 1/32 and the residue counts 2 LSB,
+   so ``GAIN * 2 * residue / 32`` rounded half up reduces to this form. The
+   product lies in -4032 to 3969, the correction in -252 to 248.
+
+2. Blur, down columns and then along rows::
+
+      v(c) = K0*u(r-2,c) + K1*u(r-1,c) + K2*u(r,c) + K1*u(r+1,c) + K0*u(r+2,c)
+      h    = K0*v(c-2) + K1*v(c-1) + K2*v(c) + K1*v(c+1) + K0*v(c+2)
+      blur = floor((h + 32768) / 65536)
+
+   ``v`` is exact in 16 bits and ``h`` in 24 bits. The coefficients are
+   unsigned 8-bit with ``2*K0 + 2*K1 + K2 = 256``, which the ``KERNEL``
+   register enforces, so ``blur`` lies in 0 to 255.
+
+3. Residue::
+
+      level    = target ? LEVEL : 0
+      e        = level - blur                      (-255 to 255)
+      residue' = clamp(floor((e + 1) / 2), -64, 63)
+
+4. Write-back. The centre pixel is written in place with dose ``u(r, c)``,
+   residue ``residue'`` and its target bit unchanged.
+
+Every pass reads a row once, before it writes it, so a pass is a function of
+the whole image as the previous pass left it. The window of every pixel in
+pass ``p`` sees the state after pass ``p - 1``.
+
+Swath and band rules
+--------------------
+
+A swath is ``BANDS`` bands of 64 rows, corrected as one image of
+``N = 64 * BANDS`` rows. Swath row ``R`` is band ``R / 64``, band row
+``R mod 64``.
+
+- Rows -2 and -1 above the swath's first row, rows ``N`` and ``N + 1`` below
+  its last row, and columns -2, -1, 192 and 193 are outside the swath. An
+  outside pixel has dose 0 and residue 0, so its updated dose is 0.
+- Inside a swath the window crosses band boundaries. Rows 62 and 63 of band
+  ``b`` are the window's rows -2 and -1 for band ``b + 1``.
+- A newly loaded row holds ``dose = target ? LEVEL : 0`` and residue 0, so the
+  first pass only measures.
+- ``PASSES`` (1 to 3) passes run over each row. The dose sent out is the dose
+  written by the last pass. With ``PASSES = 1`` the output equals the loaded
+  dose.
+
+The reference model in ``tb/dpc_model_pkg.sv`` computes exactly this, pass by
+pass over the whole swath image. The testbench takes every expected dose from
+it.
+
+Plane banks
+-----------
+
+The banks are 24 ``fakeregfile_128x64`` macros, two per 16-column strip.
+Strip ``s`` covers swath columns ``16s`` to ``16s + 15``. Bank ``A(s)`` holds
+strip columns 0 to 7 and bank ``B(s)`` strip columns 8 to 15.
+
+- Bank row ``b`` holds swath row ``R`` with ``b = R mod 64``, so the banks are
+  a ring of 64 rows.
+- A bank row is two words. Word address ``2 * b + half`` holds bank columns
+  ``4 * half`` to ``4 * half + 3``, pixel ``k`` of the word in bits
+  ``16k + 15`` to ``16k``.
+- Every bank gets the same read address and the same write address in each
+  cycle. ``wmask_in`` is tied high.
+- The macro registers both addresses on the rising edge. Read data appears
+  218 ps after the edge (typical view, derated by 10%). A read and a write of
+  the same word in the same cycle are never issued. The sequencer's
+  scoreboard prevents them, and an assertion in the bank wrapper checks it.
+- Each bank wrapper registers the read word (read capture), expands refill
+  target bits into pixel words, and selects the write word from the tile or
+  the refill.
+
+Halo
+----
+
+Tile ``s`` needs columns ``16s - 2`` to ``16s + 17`` of each row.
+
+- ``halo_lo`` carries pixels 2 and 3 of word 1 of ``B(s-1)`` (strip columns 14
+  and 15 of strip ``s - 1``), bits 63 to 32 of that bank's capture register.
+- ``halo_hi`` carries pixels 0 and 1 of word 0 of ``A(s+1)``, bits 31 to 0.
+- Tile 0's ``halo_lo`` and tile 11's ``halo_hi`` are tied to zero.
+
+Both are wired from the capture registers, so they carry data in the same
+cycle as the tile's own read words. The tile takes ``halo_hi`` with half 0 and
+``halo_lo`` with half 1.
+
+Row jobs
+--------
+
+Work is cut into row jobs. Pass ``p`` runs jobs ``i = 0`` to ``N + 1`` in
+order, and job ``i``
+
+- reads swath row ``i`` when ``i < N`` (two cycles on the read ports, half 0
+  then half 1); for ``i >= N`` the row is outside the swath and nothing is
+  read;
+- takes rows ``i - 4`` to ``i - 1`` from the tile's line buffer of pass ``p``
+  (zero for the rows above the swath);
+- writes centre row ``i - 2`` when ``i >= 2`` (two cycles on the write ports).
+
+Jobs 0 and 1 only prime the line buffer. Job ``(p, i)`` runs in all twelve
+tiles at once, on the same cycles.
+
+Engine tile
+-----------
+
+The tile computes ``LANES`` pixels a cycle (``dpc_pkg::LANES``, set to 4 and
+accepted from 2 to 4). A job occupies the lanes for ``J = ceil(16 / LANES)``
+cycles. In lane cycle ``k`` lane ``l`` handles strip column ``k * LANES + l``.
+
+Each lane has a vertical filter, a horizontal filter and a residue stage.
+Eight update units take the eight own pixels of each incoming word pair. A
+halo unit with its own update and vertical filter takes the four halo
+columns, one a cycle. Lanes pass vertical sums to their neighbours for the
+horizontal window, and the halo unit supplies ``v(-2)``, ``v(-1)``,
+``v(16)`` and ``v(17)``.
+
+The tile keeps a line buffer for each of the three passes: four rows of 20
+updated doses (columns -2 to 17) and the target bits of the 16 own columns.
+Job ``i`` shifts row ``i`` in and drops row ``i - 4``. ``job_first`` clears the
+pass's buffer before job 0, and ``job_read = 0`` makes the incoming row zero.
+
+Tile timing
+~~~~~~~~~~~
+
+All times are in ``core_clk`` cycles at the tile's pins. Cycle 0 is the cycle
+in which ``job_valid`` is high.
+
+============================  ===============================================
+Cycle                         At the tile's pins
+============================  ===============================================
+0                             ``job_*`` valid; ``rd_a``, ``rd_b`` carry word 0
+                              (half 0); ``halo_hi`` valid
+1                             ``rd_a``, ``rd_b`` carry word 1 (half 1);
+                              ``halo_lo`` valid
+``W = 6 + J``                 ``wr_valid``; ``wr_a``, ``wr_b`` carry word 0 of
+                              centre row ``i - 2``
+``W + 1``                     ``wr_valid``; ``wr_a``, ``wr_b`` carry word 1
+============================  ===============================================
+
+``wr_valid`` is high only for jobs with ``job_write = 1``. Jobs may start every
+``J`` cycles, of any pass, and the tile has no stall. The internal schedule
+that meets ``W`` is a tile matter. The reference schedule is: edge registers in
+cycle 1, updated doses in cycle 2 (half 0) and 3 (half 1), vertical sum of
+lane cycle ``k`` registered in cycle ``3 + k``, horizontal products and sum in
+two stages, residue in one, and the write words packed from the finished
+lane groups.
+
+Read-to-write latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The latency from the bank edge that reads the window's last word (half 1 of
+row ``i``) to the bank edge that writes the centre row's last word (half 1 of
+row ``i - 2``) is ``W + 2 = 8 + J`` cycles.
+
+======  ===  ===  =========
+LANES   J    W    latency
+======  ===  ===  =========
+4       4    10   12
+3       6    12   14
+2       8    14   16
+======  ===  ===  =========
+
+It is at most 16 at every accepted value, which halo tracking assumes. An
+assertion in the tile checks ``W`` on every job.
+
+Schedule
+--------
+
+The sequencer works in frames of 24 cycles, one swath row a frame in steady
+state. All offsets below are of the bank clock edge that performs the access,
+counted from the frame's start.
+
+===================  =================================  ====================
+Access               Offsets (mod 24)                   Port
+===================  =================================  ====================
+pass ``k + 1`` read  ``k * J``, ``k * J + 1``           read
+output read          2, 3                               read
+pass ``k + 1`` write ``k * J + W + 2``, ``k*J + W + 3`` write
+refill write         4, 5                               write
+===================  =================================  ====================
+
+Engine writes have fixed slots and never wait. At LANES = 4 the engine writes
+fall on offsets 12, 13, 16, 17, 20 and 21, at LANES = 3 on 14, 15, 20, 21, 2
+and 3, at LANES = 2 on 16, 17, 0, 1, 8 and 9, so no slot collides with the
+output read or the refill write.
+
+A band is 64 frames, 1,536 cycles, and the dose link sends a beat in every
+cycle of it, so the link sets the band time.
+
+Scoreboard
+~~~~~~~~~~
+
+The sequencer keeps one entry per bank row: ``free``, or occupied by a swath
+row of band parity ``(R / 64) mod 2`` with the last pass that wrote it (0 for
+the refill, 1 to 3). In each frame each slot issues when its rule holds and is
+idle otherwise:
+
+- pass ``p`` job ``i`` with ``i < N`` needs entry ``i mod 64`` to hold row
+  ``i`` (parity) written by pass ``p - 1``. Jobs with ``i >= N`` need nothing
+  beyond the order of the pass;
+- the output read of row ``o`` needs entry ``o mod 64`` to hold row ``o``
+  written by pass ``PASSES``, and a free row buffer in the output streamer;
+- the refill of row ``f`` needs entry ``f mod 64`` free and row ``f`` complete
+  in the input assembler.
+
+An entry changes when the sequencer issues the access that changes it: the
+second write word of an engine write sets the pass, the second refill word
+sets pass 0 and the parity, and the second output read word frees it. The read
+and write address streams have the same depth to every bank, so an access
+issued in a later cycle reaches the banks in a later cycle, and a rule that
+reads the registered scoreboard never lets a read meet the write that it
+waits for. All entries are free at swath start.
+
+The rules form no cycle. Pass 1's job ``i`` waits for the refill of row ``i``,
+which waits for the output of row ``i - 64``, which waits for pass ``PASSES``
+to write it. That write comes from a job ``i - 62 + 2 (PASSES - 1)`` rows at
+most, well before ``i``. The model check in ``model/`` runs these rules on a
+ring of seven rows, the smallest at which pass 3, the output and the refill
+collide on one entry.
+
+Sequencer control
+~~~~~~~~~~~~~~~~~
+
+- The swath starts on the START handshake (see Clocks and resets). The
+  sequencer samples ``KERNEL``, ``GAIN``, ``LEVEL``, ``PASSES`` and ``BANDS``
+  then, and the copies stay fixed for the swath.
+- ``clk_en`` to the tiles is high from the swath start to the cycle after the
+  last engine write. The bank and top datapath clock gates follow the same
+  enable.
+- The swath ends when the output streamer has sent the last beat of row
+  ``N - 1``. The sequencer then raises the completion level ``done`` to the
+  APB block.
+
+Input assembler and output streamer
+-----------------------------------
+
+The input assembler holds two rows of 192 target bits. ``bm_ready`` is high
+when the swath is running, a row buffer has room and fewer than ``3 * N``
+beats of this swath have been taken. A refill sends the 192 bits along the
+spine, and each bank wrapper expands its eight columns to two pixel words.
+
+The output streamer holds two rows. An output read moves a whole row from all
+24 banks into a free row buffer, through a register pipeline that runs east
+along the spine. A buffer is free when all 24 beats of its row have been
+taken. With ``dose_ready`` held high the streamer sends a beat in every
+cycle. A frame of 24 cycles makes this hold for any pipeline delay of fewer
+than 24 cycles from the output read to the first beat: the read that refills
+a buffer is issued in the first output slot after the buffer empties, which
+is 24 cycles before the other buffer runs dry.
+
+Clocks and resets
+-----------------
+
+=========  ==========  ======================================================
+Clock      Period      Logic
+=========  ==========  ======================================================
+core_clk   680 ps      everything but the APB block
+apb_clk    10 ns       APB registers, irq, the APB side of the crossings
+=========  ==========  ======================================================
+
+The two clocks are asynchronous. Every crossing uses a two-flop synchronizer
+wrapper (``dpc_sync``) or data held stable by a synchronized handshake.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``apb_rst_n`` assert asynchronously and release through a
+two-stage reset synchronizer (``dpc_reset_sync``) in their own domain.
+Registers take the synchronized reset synchronously, because the kit's scan
+flops have no asynchronous reset. Every clock gate is held open while its
+domain is in reset.
+
+``bm_ready``, ``dose_valid`` and ``apb_pready`` are ANDed with the reset
+synchronizer's output, which falls asynchronously, so no transfer completes
+on the edge at which a reset asserts.
+
+In the APB block the configuration registers take their reset from a
+registered copy of the synchronized APB reset, one ``apb_clk`` edge later than
+the START request register. A reset that asserts near the edge of a START write
+then clears the request before it can clear any configuration bit, so the core
+never samples a partly cleared configuration. ``apb_pready`` stays low until
+that copy has released.
+
+=============  ================================================  ============
+Reset          Effect when asserted alone                        Minimum
+=============  ================================================  ============
+core_rst_n     aborts the swath; drops ``bm_ready`` and          60 ns and
+               ``dose_valid`` at once; clears the sequencer,     8 core_clk
+               assembler, streamer, tiles and the core side of   cycles
+               the crossings. The APB block sees the reset
+               through a synchronizer, sets ``ABORT`` if busy,
+               clears BUSY and the START request, and refuses
+               START while it lasts.
+apb_rst_n      clears the APB registers to their reset values,   40 ns and
+               ``irq``, and any START request that the core has  8 core_clk
+               not taken. A running swath finishes with the      cycles
+               configuration sampled at its start. STATUS.BUSY
+               shows it through a synchronizer that
+               ``apb_rst_n`` does not clear.
+=============  ================================================  ============
+
+The core minimum covers the APB block's two synchronizer stages, the cycle in
+which it clears the request, and a full ``apb_clk`` period of margin, so the
+request is low before the core's own synchronizer leaves reset. The APB
+minimum covers the reset synchronizer and the delayed copy.
+
+START and completion
+~~~~~~~~~~~~~~~~~~~~
+
+START crosses as a four-phase handshake, ``req`` from the APB block and
+``ack`` from the sequencer.
+
+1. A START write that is accepted sets BUSY, clears DONE and ABORT, and sets
+   ``req``.
+2. The sequencer, idle and with no completion pending, sees ``req``, samples
+   the configuration, sets ``ack`` and starts the swath.
+3. The APB block sees ``ack`` and clears ``req``. The sequencer sees ``req``
+   low and clears ``ack``.
+
+Completion crosses as a second four-phase handshake. At the swath's end the
+sequencer sets ``done``. The APB block sees it, clears BUSY, sets DONE, and
+sets ``done_ack``. The sequencer sees ``done_ack`` and clears ``done``, and the
+APB block then clears ``done_ack``. A core reset is the other completion: the
+APB block's synchronized copy of ``core_rst_n`` sets ABORT and clears BUSY and
+``req``. Whichever of the two the APB block sees first is the outcome, and
+both are true of the core. A core reset never raises ``done``, so it can't be
+taken for a finished swath.
+
+START is accepted only when BUSY is 0, ``req``, ``ack``, ``done`` and
+``done_ack`` are all low as the APB block sees them, and the core is out of
+reset. Otherwise the write ends with PSLVERR and has no effect. After a core
+reset the APB block therefore takes no new START until the core has left reset
+with ``req`` low, so an aborted swath never restarts by itself.
+
+Modes and scan
+--------------
+
+=======  =============  ===========  =========================================
+Mode     scan_mode      scan_en      Clocks
+=======  =============  ===========  =========================================
+func     0              0            core_clk 680 ps, apb_clk 10 ns
+shift    1              1            core_clk 5 ns, APB registers on core_clk
+=======  =============  ===========  =========================================
+
+In ``scan_mode`` a clock mux wrapper (``dpc_clock_mux``) gives the APB
+registers ``core_clk``, every clock gate is forced open through its test
+enable, and the reset synchronizers pass the reset port straight through.
+
+Scan capture (``scan_mode = 1``, ``scan_en = 0``) puts both domains on
+``core_clk``. Paths between the APB registers and the core, which are
+asynchronous crossings in ``func``, are then single-clock paths. We time them
+as a third analysis, ``capture``, at 5 ns at the slow and fast corners.
+
+Each tile has 16 scan chains and the top 4, balanced within 10% at each level.
+The reset synchronizers' own stages are on no chain, and no chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL with outputs tied
+low. The flow swaps the flops and stitches the chains by location.
+
+Clock gating
+------------
+
+Each tile's tree stops at its root. A clock gate wrapper (``dpc_clock_gate``)
+sits at the tile's clock pin, with ``clk_en`` on its enable latch and
+``scan_mode`` on its test enable. ``clk_en``, ``core_rst_n``, ``scan_en`` and
+``scan_mode`` are not registered behind the gate, so the gate can always
+reopen. The enable is ``clk_en`` or reset. The banks' clocks and the top's
+datapath registers have their own gates with the same enable. In idle only
+the APB block, the sequencer's control state and the top trunk toggle.
+
+Floorplan
+---------
+
+The outline is derived from the first synthesis and fixed at RTL freeze. The
+numbers below are the plan's, to be replaced by the derived ones.
+
+- Top: a rectangle of about 1.5 to 1, 62% utilization with the tiles counted
+  as macros. Two rows of six tiles on the north and south edges, channels of
+  at most 10 um between tiles, and the spine between the rows.
+- Strip ``2k`` is the north tile of column ``k`` and strip ``2k + 1`` the
+  south tile. North tiles are R0 and south tiles MX, so both rows show their
+  ports to the spine in the same order.
+- Each tile's two banks stand unrotated in the spine half in front of it,
+  mirrored so that their pins face the tile's port region, with the bank
+  wrapper logic between them.
+- Sequencer at the spine centre, input assembler at the west end, output
+  streamer at the east end, APB block near the centre of the south edge.
+- Pins: ``bm_*`` west, ``dose_*`` east, ``apb_*``, ``irq``, ``core_clk`` and
+  the resets south, ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out``
+  north, and each tile's ``scan_tile_*`` bits on the edge nearest the tile.
+- Tile: a rectangle at 68% utilization, every port on the spine edge (south
+  in the R0 view), on M3 and M5. Lane slices run inward from the spine edge in
+  column order. The slice script places each lane's registers in bit order and
+  fixes them before global placement.
+- Layers: tile signals and supply pins on M1 to M6. Top signals on M1 to M7,
+  M8 and M9 supply only.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the south centre, runs to the spine centre and then
+along the spine to the twelve tile clock pins, the bank clocks and the top's
+registers. We budget 300 ps in the top and 250 ps in the tile against the
+650 ps insertion limit. The bank clock pins run 60 to 100 ps ahead of the
+registers, because every bank input needs 50 ps of hold (55 ps derated) and
+the read path into the tile has about 196 ps of hold margin. Registers on each
+link's port paths stay within 30 ps of their mean arrival.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers.
+
+==============  =====================  ======================================
+Ports           Input / output delay   Note
+==============  =====================  ======================================
+bm_*            300 ps                 rasterizer adjacent
+dose_*          340 ps                 formatter across the die
+apb_*, irq      5 ns                   apb_clk
+scan_*          2.5 ns (shift)         half the 5 ns shift period
+==============  =====================  ======================================
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
+In ``func`` the scan ports carry no timing (scan_en and scan_mode are held at
+0 by case analysis, and the chains are not exercised).
+
+Power grid
+----------
+
+The static drop limit of 2% per rail is shared as 0.4% in the tile and 1.6%
+at the top, because the two drops add. The top's M8 and M9 mesh is fed at the
+chip's bump sites, on a 50 um pitch over the whole block with each rail's
+bumps offset by 25 um. Each bank counts 3 mW.
