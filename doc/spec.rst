@@ -252,8 +252,81 @@ The rules form no cycle. Pass 1's job ``i`` waits for the refill of row ``i``,
 which waits for the output of row ``i - 64``, which waits for pass ``PASSES``
 to write it. That write comes from a job ``i - 62 + 2 (PASSES - 1)`` rows at
 most, well before ``i``. The model check in ``model/`` runs these rules on a
-ring of seven rows, the smallest at which pass 3, the output and the refill
-collide on one entry.
+ring of seven rows, the smallest ring on which a swath of three passes can
+finish.
+
+Model check
+^^^^^^^^^^^
+
+We checked the scoreboard rules and the frame with two Murphi models before
+the sequencer's RTL. A ring of ``R`` rows lets a swath finish only when
+``R >= 2 * PASSES + 1``, because the refill of row ``f`` needs pass 1 to have
+read row ``f - R + 2 * PASSES``. Seven rows is therefore the smallest ring for
+three passes. At that size every entry is contended by the refill, all three
+passes and the output, so each way in which two of them meet on one entry of
+the 64-row ring also occurs in the model. With six rows both models report the
+deadlock.
+
+- The message model lets the sequencer issue refills, pass reads, pass writes
+  and output reads in any order that the rules allow, with up to four accesses
+  in flight on the matched streams, up to three jobs in each engine and any
+  bitmap and dose timing. Each bank row checks every access against the owner
+  that its contents name (refill, pass ``v + 1`` or the output) and rejects an
+  access that it does not expect. It runs 16 rows on the ring of seven with
+  ``PASSES`` from 1 to 3.
+- The pipeline model runs the frame cycle by cycle with the slot offsets of
+  the Schedule table, the registered scoreboard with the update points above,
+  three register stages on both address streams, the tile's fixed ``W``, two
+  output row buffers and ``bm_valid`` and ``dose_ready`` free in every cycle.
+  It checks each bank word for ownership, version and order, that no read and
+  write meet on one word, that every tile write word meets its own write
+  address, and that two frames with both links open always end the swath or
+  move it on. It runs 10 rows on the ring of seven at each accepted
+  ``LANES``.
+- A rate run of the pipeline model at full size (ring of 64, two bands, links
+  never stalled) checks that the dose link sends a beat in every cycle from
+  the first beat of the swath to its last.
+
+==========================  =======================  =========  ========
+Run                         Size                     States     Time
+==========================  =======================  =========  ========
+messages                    ring 7, 16 rows          487,604    7 s
+pipeline, LANES = 4         ring 7, 10 rows          837,757    54 s
+pipeline, LANES = 3         ring 7, 10 rows          868,238    53 s
+pipeline, LANES = 2         ring 7, 10 rows          901,506    50 s
+rate, LANES = 4             ring 64, 128 rows        9,768      below 1 s
+==========================  =======================  =========  ========
+
+Times are on four threads. No run found a fault in the rules. In the rate run
+the first dose beat leaves 111, 183 and 255 cycles after swath start for
+``PASSES`` of 1, 2 and 3, and the two bands then take 3,072 cycles, so a band
+takes 1,536 cycles. LANES = 3 and 2 give the same band time.
+
+The models fixed these points, which the RTL must follow:
+
+- The sequencer counts an output row buffer as taken from the cycle in which
+  it issues the output read, and as free from the cycle after the buffer's
+  last beat.
+- The pass of an entry is set on the issue of the second engine write word,
+  never on the issue of the job. Set on the job, it lets the output read at
+  offset 2 meet the write of pass 1 at offsets 12 and 13 when ``PASSES = 1``.
+- The band parity is not needed for correctness. With its compare removed
+  both models still pass, because the order of a pass already keeps an older
+  row out of the entry. It stays as a cheap guard.
+- The streamer keeps the dose link full when the first beat of a row follows
+  the sequencer's issue of its first output read word by at most 24 cycles,
+  stream delay included. With three stream stages the row must reach the
+  streamer within 19 cycles of the bank edge of the second word, and 20
+  leaves a bubble. The 24 cycles of the Input assembler and output streamer
+  section count from that issue, not from the bank edge.
+- With ``dose_ready`` held low from swath start, ``bm_ready`` falls after 68
+  rows (204 beats): 64 in the ring, two in the output streamer and two in the
+  input assembler.
+
+The models leave out pixel values (a word carries its swath row and version),
+the halo (every tile reads the same row in the same cycle), the line buffer
+contents, resets, the APB side and configuration changes. Twelve tiles are
+one tile, because they run in lockstep.
 
 Sequencer control
 ~~~~~~~~~~~~~~~~~
@@ -280,8 +353,8 @@ The output streamer holds two rows. An output read moves a whole row from all
 24 banks into a free row buffer, through a register pipeline that runs east
 along the spine. A buffer is free when all 24 beats of its row have been
 taken. With ``dose_ready`` held high the streamer sends a beat in every
-cycle. A frame of 24 cycles makes this hold for any pipeline delay of fewer
-than 24 cycles from the output read to the first beat: the read that refills
+cycle. A frame of 24 cycles makes this hold for any delay of at most 24
+cycles from the sequencer's issue of the output read to the first beat: the read that refills
 a buffer is issued in the first output slot after the buffer empties, which
 is 24 cycles before the other buffer runs dry.
 
