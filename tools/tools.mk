@@ -1,0 +1,18 @@
+# SYNTHESIS
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_THREADS ?= 4
+SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+SYNTH_SCRIPT = tools/synth.tcl
+
+# RTL CHECKS
+CELL_MODELS = tb/cells/icg_cell_model.sv models/fakeregfile_128x64.v
+LINT = gatesyn lint $(addprefix --ours ,$(CELL_MODELS))
+
+# PLACE AND ROUTE
+PNR = laypnr -exit -no_init -threads 4
+
+# SIMULATION
+SIM = poppy sim
+
+# EQUIVALENCE
+EQUIV = eqcheck --config
