@@ -480,8 +480,27 @@ the APB block, the sequencer's control state and the top trunk toggle.
 Floorplan
 ---------
 
-The outline is derived from the first synthesis and fixed at RTL freeze. The
-numbers below are the plan's, to be replaced by the derived ones.
+The outline is derived from the synthesized cell area and fixed at RTL freeze.
+Until then the floorplan stage derives it again from each netlist, and the
+figures below are those of the current one.
+
+- Tile: 29,313 cells with 4,299 flops take 4,278 um2 once every flop is
+  counted at the size of its scan twin. At 68% that needs a core of 6,302 um2.
+  We keep a height of 1.4 times the spine edge, which gives a core of
+  67.07 x 93.96 um, and a margin of 1.08 um (four rows) gives an outline of
+  69.23 x 96.12 um. The 402 ports lie in three groups along the spine edge:
+  bank A's words in the west 40%, control and scan in the middle 20%, and
+  bank B's words in the east 40%.
+- Top: the twelve tile outlines (79,850 um2), the 24 banks (6,742 um2) and
+  5,223 um2 of cells after scan need a core of 148,124 um2 at 62%. At 1.5 to
+  1 that is 471.31 x 314.28 um, with a 2.16 um margin to an outline of
+  475.63 x 318.60 um.
+- Six tiles with five channels of 9.99 um fill 465.3 um of the core width,
+  which leaves 3.0 um at each end. The two tile rows take 192.2 um of the
+  height, so the spine is 122.0 um high. Each bank stands 6 um from its
+  tile's spine edge, with its centre under a quarter of the tile width.
+- Rows are removed beside the tiles, so the channels carry wires only and
+  every top cell is placed in the spine.
 
 - Top: a rectangle of about 1.5 to 1, 62% utilization with the tiles counted
   as macros. Two rows of six tiles on the north and south edges, channels of
@@ -530,8 +549,70 @@ scan_*          2.5 ns (shift)         half the 5 ns shift period
 ==============  =====================  ======================================
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
-In ``func`` the scan ports carry no timing (scan_en and scan_mode are held at
-0 by case analysis, and the chains are not exercised).
+Every minimum delay is 0. In ``func`` the chains are idle (scan_en and
+scan_mode are held at 0 by case analysis), and the scan data ports get a
+budget of 100 ps so that no path ends unconstrained. In ``shift`` and
+``capture`` every other port, the resets included, is timed on ``core_clk``
+at 2.5 ns.
+
+Tile ports
+~~~~~~~~~~
+
+The tile's budgets split each spine path between the top and the tile. We
+assume that the top's registers and the tile's registers are balanced to
+the same mean arrival, and take 660 ps a cycle (680 ps less 20 ps of setup
+uncertainty). The input delay is the top's share before the tile pin, and the
+output delay is the top's share after it.
+
+==============================  ========  ==========  =====================
+Ports                           Delay     Tile share  Top share covers
+==============================  ========  ==========  =====================
+rd_a, rd_b, halo_lo, halo_hi    400 ps    260 ps      capture register,
+                                                      spine wire
+job_*, cfg_*                    400 ps    260 ps      sequencer register,
+                                                      spine wire
+clk_en, core_rst_n              200 ps    210 ps      register, spine wire
+wr_valid, wr_a, wr_b            400 ps    260 ps      write mux, wire, bank
+                                                      setup, early bank
+                                                      clock
+scan_in, scan_out (func)        100 ps    560 ps      idle
+scan_in, scan_out (shift)       2.5 ns    2.48 ns     top scan port wire
+==============================  ========  ==========  =====================
+
+The read path runs from a bank wrapper's capture register to a tile edge
+register. Its worst case is the halo from the neighbour across the spine, at
+about 150 um. The top needs about 60 ps of clock-to-output (SS, derated),
+about 150 ps of buffered wire and 30 ps of port register skew, so 240 ps of
+its 400 ps. The tile needs an input buffer, a short wire and the register's
+setup, about 80 ps of its 260 ps.
+
+The write path runs from a tile output register through the bank wrapper's
+write mux to the macro pins. The bank clock runs up to 100 ps ahead of the
+registers and the macro's setup is 55 ps with its derate, so the top needs
+100 + 55 + about 100 ps of mux and wire + 30 ps of skew, 285 ps of its
+400 ps. The tile needs clock-to-output and an output buffer, about 90 ps of
+its 260 ps.
+
+``clk_en`` and ``core_rst_n`` are not registered at the tile's edge. Both
+reach the root clock gate, which sees the clock at the tile pin, about
+250 ps before the tile's registers. The tile's share is therefore
+680 - 20 - 200 - 250 = 210 ps for the port buffer, the enable OR and the
+gate's setup. The top's 200 ps covers a register and the spine wire to the
+tile, which needs a ``clk_en`` and reset register in each spine column.
+
+Minimum delays are 0 at the tile too. The bank's 50 ps hold (55 ps derated)
+is covered by the early bank clock, so the write outputs need no hold time
+beyond the clock edge.
+
+Asynchronous paths
+~~~~~~~~~~~~~~~~~~
+
+Each reset assertion is bounded by one period of its own domain (680 ps for
+``core_rst_n``, 10 ns for ``apb_rst_n``), including the gating of
+``bm_ready``, ``dose_valid`` and ``apb_pready``. Paths between ``core_clk``
+and ``apb_clk`` are bounded by one ``core_clk`` period without clock
+latency, so held configuration lands before the synchronized request that
+qualifies it. Hold is not checked on either kind.
 
 Power grid
 ----------

@@ -1,0 +1,81 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+include tools/tools.mk
+
+# SOURCES
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+TOP_RTL := $(call json_list,design.json,["files"])
+TILE_RTL := $(call json_list,designs/dpc_tile.json,["files"])
+
+.PHONY: all rtl-lint synth synth-tile synth-top check-design early ci-check clean-synth FORCE
+all: synth
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and its settings. It is rewritten only when they
+# change, so a stage reruns on a change of content and never on a touched date.
+# The arguments are the stamp's name, the input files and the settings.
+define content_stamp
+$(STAMPS)/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+# RTL CHECKS
+$(eval $(call content_stamp,lint,$(TOP_RTL) $(CELL_MODELS),$(LINT)))
+
+rtl-lint: $(STAMPS)/lint.done
+
+$(STAMPS)/lint.done: $(STAMPS)/lint.md5
+	$(LINT) --top dpc_top $(TOP_RTL)
+	$(LINT) --top dpc_tile $(TILE_RTL)
+	@touch $@
+
+# SYNTHESIS
+TILE_NETLIST := $(BUILD)/dpc_tile/synth/dpc_tile.v
+TOP_NETLIST := $(BUILD)/dpc_top/synth/dpc_top.v
+
+$(eval $(call content_stamp,synth_tile,$(TILE_RTL) constraints/dpc_tile.func.sdc $(SYNTH_SCRIPT),$(PLATFORM_DIR) dpc_tile))
+$(eval $(call content_stamp,synth_top,$(TOP_RTL) constraints/dpc_top.func.sdc $(SYNTH_SCRIPT),$(PLATFORM_DIR) dpc_top))
+
+synth: synth-tile synth-top
+synth-tile: $(TILE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(TILE_NETLIST): $(STAMPS)/synth_tile.md5
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTH) dpc_tile $(@D) "" $(TILE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# The tile stands as a black box made from its RTL ports.
+$(TOP_NETLIST): $(STAMPS)/synth_top.md5
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTH) dpc_top $(@D) "dpc_tile" $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# SIGN-OFF CHECKS
+check-design:
+	signoff run signoff/dpc_tile.toml --only lock,design --out $(BUILD)/signoff/dpc_tile.design
+	signoff run signoff/dpc_top.toml --only lock,design --out $(BUILD)/signoff/dpc_top.design
+
+# Constraints against the synthesized netlists, until the flow places each level.
+EARLY_TILE ?= $(TILE_NETLIST)
+EARLY_TOP ?= $(TOP_NETLIST)
+
+early: $(EARLY_TILE) $(EARLY_TOP)
+	signoff run signoff/dpc_tile.toml --early $(EARLY_TILE) --out $(BUILD)/signoff/dpc_tile.early
+	signoff run signoff/dpc_top.toml --early $(EARLY_TOP) --out $(BUILD)/signoff/dpc_top.early
+
+ci-check: rtl-lint check-design early
+
+clean-synth:
+	rm -rf $(BUILD)/dpc_tile/synth $(BUILD)/dpc_top/synth $(STAMPS)/synth_*
+
+FORCE:
+
+# PHYSICAL FLOW AND MODEL CHECKS
+-include flow/flow.mk
+-include model/model.mk

@@ -1,0 +1,53 @@
+{
+  "top": "dpc_tile",
+  "files": [
+    "rtl/dpc_pkg.sv",
+    "rtl/dpc_clock_gate.sv",
+    "rtl/dpc_tile_booth.sv",
+    "rtl/dpc_tile_product.sv",
+    "rtl/dpc_tile_update.sv",
+    "rtl/dpc_tile_halo.sv",
+    "rtl/dpc_tile_lane.sv",
+    "rtl/dpc_tile_linebuf.sv",
+    "rtl/dpc_tile_write.sv",
+    "rtl/dpc_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.68, "target_ns": 0.68}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "dpc_tb",
+    "files": [
+      "rtl/dpc_pkg.sv",
+      "rtl/dpc_clock_gate.sv",
+      "rtl/dpc_clock_mux.sv",
+      "rtl/dpc_reset_sync.sv",
+      "rtl/dpc_sync.sv",
+      "rtl/dpc_sync_norst.sv",
+      "rtl/dpc_apb.sv",
+      "rtl/dpc_seq.sv",
+      "rtl/dpc_input.sv",
+      "rtl/dpc_output.sv",
+      "rtl/dpc_spine_bcast.sv",
+      "rtl/dpc_spine_refill.sv",
+      "rtl/dpc_spine_east.sv",
+      "rtl/dpc_bank.sv",
+      "rtl/dpc_top.sv",
+      "tb/dpc_model_pkg.sv",
+      "tb/dpc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/dpc_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/dpc_tile.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

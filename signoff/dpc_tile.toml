@@ -1,0 +1,59 @@
+include = "signoff/dpc_tile.limits.toml"
+design = "designs/dpc_tile.json"
+
+[files]
+synth = "build/dpc_tile/synth/dpc_tile.v"
+def = "build/dpc_tile/layout/dpc_tile.def"
+gds = "build/dpc_tile/layout/dpc_tile.gds"
+
+# The tile is tested where it stands in the top's bench, which holds the banks.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpc_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpc_tile.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's spine timing in the specification's Port budgets.
+[[timing.port]]
+name = ["rd_a*", "rd_b*", "halo_lo*", "halo_hi*", "job_*", "cfg_*"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["clk_en", "core_rst_n"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["wr_valid", "wr_a*", "wr_b*"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched by location after placement, and until then the RTL ties scan_out low"
