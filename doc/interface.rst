@@ -89,12 +89,22 @@ Each of these ends with PSLVERR and changes nothing.
 
 - A write to KERNEL, GAIN, LEVEL, PASSES or BANDS while STATUS.BUSY is 1.
 - A write to KERNEL with ``2*K0 + 2*K1 + K2`` not equal to 256.
-- A write of 0 to PASSES or BANDS.
+- A write to PASSES or BANDS whose field is 0 (bits 1:0 or 15:0), whatever
+  the other bits hold.
 - A write of CTRL with START = 1 when START can't be accepted (BUSY, a
   handshake still open, or the core in reset). IRQ_EN is then not written
   either.
 
 A write of CTRL with START = 0 sets IRQ_EN and is always accepted.
+
+After DONE or ABORT is set, START is refused until both handshakes have
+closed, which takes at most 8 ``apb_clk`` cycles. STATUS.CORE_RESET rises
+within 4 ``apb_clk`` edges of ``core_rst_n`` asserting, and a START accepted
+in that window ends as ABORT.
+
+An APB reset during a swath clears BUSY's own flag, so the swath's end sets
+neither DONE nor ``irq``. STATUS.BUSY reads 1 until the swath ends, through
+the running level.
 
 Where requests meet
 -------------------

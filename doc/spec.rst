@@ -152,7 +152,9 @@ horizontal window, and the halo unit supplies ``v(-2)``, ``v(-1)``,
 ``v(16)`` and ``v(17)``.
 
 The tile keeps a line buffer for each of the three passes: four rows of 20
-updated doses (columns -2 to 17) and the target bits of the 16 own columns.
+updated doses (columns -2 to 17), and the target bits of the 16 own columns
+for rows ``i - 2`` and ``i - 1``, the only rows whose target a later job
+needs.
 Job ``i`` shifts row ``i`` in and drops row ``i - 4``. ``job_first`` clears the
 pass's buffer before job 0, and ``job_read = 0`` makes the incoming row zero.
 
@@ -176,11 +178,16 @@ Cycle                         At the tile's pins
 
 ``wr_valid`` is high only for jobs with ``job_write = 1``. Jobs may start every
 ``J`` cycles, of any pass, and the tile has no stall. The internal schedule
-that meets ``W`` is a tile matter. The reference schedule is: edge registers in
-cycle 1, updated doses in cycle 2 (half 0) and 3 (half 1), vertical sum of
-lane cycle ``k`` registered in cycle ``3 + k``, horizontal products and sum in
-two stages, residue in one, and the write words packed from the finished
-lane groups.
+that meets ``W`` is a tile matter. The one built registers the edge in cycle
+1, the updated doses in cycles 1 (half 0) and 2 (half 1), the vertical
+products of lane cycle ``k`` in cycle ``2 + k`` and their sum in ``4 + k``, the
+horizontal products in ``5 + k`` and the residue in ``6 + k``, and packs the
+write words for cycles ``W`` and ``W + 1``. The halo unit updates its columns
+in the order 16, -2, -1, 17, as they arrive, and filters them in the order -2,
+-1, 16, 17, so ``v(-1)`` is ready just in time for lane cycle 0.
+
+The datapath widths rely on ``2*K0 + 2*K1 + K2 = 256``, so ``K1`` is at most
+128. The APB block refuses any other kernel.
 
 Read-to-write latency
 ~~~~~~~~~~~~~~~~~~~~~
