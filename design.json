@@ -16,6 +16,7 @@
     "rtl/dpc_tile_write.sv",
     "rtl/dpc_tile.sv",
     "rtl/dpc_apb.sv",
+    "rtl/dpc_seq_counter.sv",
     "rtl/dpc_seq.sv",
     "rtl/dpc_input.sv",
     "rtl/dpc_output.sv",
@@ -28,23 +29,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.68, "target_ns": 0.68},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dpc_tb",
-    "files": ["tb/dpc_model_pkg.sv", "tb/dpc_tb.sv"],
+    "files": [
+      "tb/dpc_model_pkg.sv",
+      "tb/dpc_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=5",
+      "+test=passes +seed=2",
+      "+test=bands",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep",
+      "+test=random_reset +seed=3",
+      "+test=random_reset +seed=8"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20
   },
   "spec": "doc/spec.rst",
   "model": "tb/dpc_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "dpc_tile"],
+  "macros": [
+    "fakeregfile_128x64",
+    "dpc_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/dpc_top.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dpc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

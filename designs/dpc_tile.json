@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.68, "target_ns": 0.68}
+    {
+      "port": "core_clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dpc_tb",
     "files": [
@@ -27,6 +35,7 @@
       "rtl/dpc_sync.sv",
       "rtl/dpc_sync_norst.sv",
       "rtl/dpc_apb.sv",
+      "rtl/dpc_seq_counter.sv",
       "rtl/dpc_seq.sv",
       "rtl/dpc_input.sv",
       "rtl/dpc_output.sv",
@@ -41,13 +50,28 @@
     "inc": [],
     "data": [],
     "instance": "dut.g_tile[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 20
   },
   "spec": "doc/spec.rst",
   "model": "tb/dpc_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/dpc_tile.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dpc_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -491,21 +491,22 @@ The outline is derived from the synthesized cell area and fixed at RTL freeze.
 Until then the floorplan stage derives it again from each netlist, and the
 figures below are those of the current one.
 
-- Tile: 29,313 cells with 4,299 flops take 4,278 um2 once every flop is
-  counted at the size of its scan twin. At 68% that needs a core of 6,302 um2.
+- Tile: 28,038 cells with 4,352 flops take 4,267 um2 once every flop is
+  counted at the size of its scan twin. At 68% that needs a core of 6,292 um2.
   We keep a height of 1.4 times the spine edge, which gives a core of
-  67.07 x 93.96 um, and a margin of 1.08 um (four rows) gives an outline of
-  69.23 x 96.12 um. The 402 ports lie in three groups along the spine edge:
+  66.96 x 93.96 um, and a margin of 1.08 um (four rows) gives an outline of
+  69.12 x 96.12 um. The 402 ports lie in three groups along the spine edge:
   bank A's words in the west 40%, control and scan in the middle 20%, and
   bank B's words in the east 40%.
-- Top: the twelve tile outlines (79,850 um2), the 24 banks (6,742 um2) and
-  5,223 um2 of cells after scan need a core of 148,124 um2 at 62%. At 1.5 to
-  1 that is 471.31 x 314.28 um, with a 2.16 um margin to an outline of
-  475.63 x 318.60 um.
-- Six tiles with five channels of 9.99 um fill 465.3 um of the core width,
-  which leaves 3.0 um at each end. The two tile rows take 192.2 um of the
-  height, so the spine is 122.0 um high. Each bank stands 6 um from its
-  tile's spine edge, with its centre under a quarter of the tile width.
+- Top: the twelve tile outlines (79,725 um2), the 24 banks (6,742 um2) and
+  5,223 um2 of cells after scan need a core of 148,039 um2 at 62%. At 1.5 to
+  1 that is 471.04 x 314.28 um, with a 2.16 um margin to an outline of
+  475.36 x 318.60 um.
+- Six tiles with five channels of at most 9.94 um fill 464.4 um of the core
+  width, which leaves about 3.3 um at each end. The two tile rows take
+  192.2 um of the height, so the spine is 122.0 um high. Each bank stands
+  6 um from its tile's spine edge, with its centre under a quarter of the
+  tile width.
 - Rows are removed beside the tiles, so the channels carry wires only and
   every top cell is placed in the spine.
 

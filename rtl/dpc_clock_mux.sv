@@ -6,6 +6,32 @@ module dpc_clock_mux (
   output logic clk_out
 );
 
-  assign clk_out = select_test ? test_clk : func_clk;
+  logic select_func;
+  logic func_gated_n;
+  logic test_gated_n;
+
+  // Kit cells, so that case analysis on the select passes through every gate.
+  INVx1_ASAP7_75t_L u_select_inv (
+    .A (select_test),
+    .Y (select_func)
+  );
+
+  NAND2x1_ASAP7_75t_L u_func_nand (
+    .A (func_clk),
+    .B (select_func),
+    .Y (func_gated_n)
+  );
+
+  NAND2x1_ASAP7_75t_L u_test_nand (
+    .A (test_clk),
+    .B (select_test),
+    .Y (test_gated_n)
+  );
+
+  NAND2x1_ASAP7_75t_L u_out_nand (
+    .A (func_gated_n),
+    .B (test_gated_n),
+    .Y (clk_out)
+  );
 
 endmodule
