@@ -5,7 +5,7 @@ SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tool
 SYNTH_SCRIPT = tools/synth.tcl
 
 # RTL CHECKS
-CELL_MODELS = tb/cells/icg_cell_model.sv models/fakeregfile_128x64.v
+CELL_MODELS = tb/cells/icg_cell_model.sv tb/cells/inv_cell_model.sv tb/cells/nand2_cell_model.sv models/fakeregfile_128x64.v
 LINT = gatesyn lint $(addprefix --ours ,$(CELL_MODELS))
 
 # PLACE AND ROUTE
