@@ -10,7 +10,7 @@ json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 TOP_RTL := $(call json_list,design.json,["files"])
 TILE_RTL := $(call json_list,designs/dpc_tile.json,["files"])
 
-.PHONY: all rtl-lint synth synth-tile synth-top check-design early ci-check clean-synth FORCE
+.PHONY: all rtl-lint synth synth-tile synth-top check-design early clean-synth FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -69,7 +69,23 @@ early: $(EARLY_TILE) $(EARLY_TOP)
 	signoff run signoff/dpc_tile.toml --early $(EARLY_TILE) --out $(BUILD)/signoff/dpc_tile.early
 	signoff run signoff/dpc_top.toml --early $(EARLY_TOP) --out $(BUILD)/signoff/dpc_top.early
 
-ci-check: rtl-lint check-design early
+# CONTINUOUS INTEGRATION
+# Sign-off on the sources at both levels, the layout flow at full size, the
+# early sign-off on each placed database, and the project's own checks.
+# signoff exits 0 on PARTIAL and OPEN, so only a failure stops the run.
+CI_CHECKS ?= lock,design,bench,mutants
+CI_CORES ?= 4
+
+.PHONY: ci ci-signoff ci-layout ci-early
+ci: rtl-lint ci-signoff ci-layout ci-early
+
+ci-signoff:
+	signoff run signoff/dpc_tile.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/dpc_tile.ci
+	signoff run signoff/dpc_top.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/dpc_top.ci
+
+ci-layout: place check_floorplan
+
+ci-early: dpc_tile_early dpc_top_early
 
 clean-synth:
 	rm -rf $(BUILD)/dpc_tile/synth $(BUILD)/dpc_top/synth $(STAMPS)/synth_*
