@@ -107,9 +107,14 @@ module dpc_input (
     end
   end
 
+  // Constant slices only, so every reader of the RTL builds plain registers.
   always_ff @(posedge input_clk) begin
-    if (beat_valid)
-      row_buffer[write_row][64 * write_beat +: 64] <= beat_data;
+    for (int row = 0; row < 2; row++) begin
+      for (int beat = 0; beat < 3; beat++) begin
+        if (beat_valid && write_row == 1'(row) && write_beat == 2'(beat))
+          row_buffer[row][64 * beat +: 64] <= beat_data;
+      end
+    end
   end
 
   // REFILL OUTPUT

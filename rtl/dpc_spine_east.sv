@@ -17,26 +17,25 @@ module dpc_spine_east (
   );
 
   // GROWING BUS
-  // The hop at column k carries the doses of columns 0 to k.
-  for (genvar k = 0; k < 6; k++) begin : g_hop
-    logic [127:0] hop [k + 1];
+  // The hop at column k carries the doses of columns 0 to k, column 0 lowest.
+  logic [127:0] hop0;
+  logic [255:0] hop1;
+  logic [383:0] hop2;
+  logic [511:0] hop3;
+  logic [639:0] hop4;
+  logic [767:0] hop5;
 
-    if (k == 0) begin : g_first
-      always_ff @(posedge spine_clk) begin
-        hop[0] <= capture[0];
-      end
-    end else begin : g_next
-      always_ff @(posedge spine_clk) begin
-        for (int j = 0; j < k; j++) begin
-          hop[j] <= g_hop[k - 1].hop[j];
-        end
-        hop[k] <= capture[k];
-      end
-    end
+  always_ff @(posedge spine_clk) begin
+    hop0 <= capture[0];
+    hop1 <= {capture[1], hop0};
+    hop2 <= {capture[2], hop1};
+    hop3 <= {capture[3], hop2};
+    hop4 <= {capture[4], hop3};
+    hop5 <= {capture[5], hop4};
   end
 
   for (genvar j = 0; j < 6; j++) begin : g_arrive
-    assign arrive[j] = g_hop[5].hop[j];
+    assign arrive[j] = hop5[128 * j +: 128];
   end
 
 endmodule

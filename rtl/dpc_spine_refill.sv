@@ -17,21 +17,29 @@ module dpc_spine_refill (
   );
 
   // SHRINKING BUS
-  // The hop at column k carries the bits of columns k to 5 only.
-  for (genvar k = 0; k < 6; k++) begin : g_hop
-    logic [32 * (6 - k) - 1:0] hop;
+  // The hop at column k carries the bits of columns k to 5 only. Each hop is
+  // its own register, with no reference into another generate block.
+  logic [191:0] hop0;
+  logic [159:0] hop1;
+  logic [127:0] hop2;
+  logic [95:0]  hop3;
+  logic [63:0]  hop4;
+  logic [31:0]  hop5;
 
-    if (k == 0) begin : g_first
-      always_ff @(posedge spine_clk) begin
-        hop <= targets;
-      end
-    end else begin : g_next
-      always_ff @(posedge spine_clk) begin
-        hop <= g_hop[k - 1].hop[32 * (7 - k) - 1:32];
-      end
-    end
-
-    assign column[k] = hop[31:0];
+  always_ff @(posedge spine_clk) begin
+    hop0 <= targets;
+    hop1 <= hop0[191:32];
+    hop2 <= hop1[159:32];
+    hop3 <= hop2[127:32];
+    hop4 <= hop3[95:32];
+    hop5 <= hop4[63:32];
   end
+
+  assign column[0] = hop0[31:0];
+  assign column[1] = hop1[31:0];
+  assign column[2] = hop2[31:0];
+  assign column[3] = hop3[31:0];
+  assign column[4] = hop4[31:0];
+  assign column[5] = hop5[31:0];
 
 endmodule
