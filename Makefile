@@ -76,8 +76,8 @@ early: $(EARLY_TILE) $(EARLY_TOP)
 CI_CHECKS ?= lock,design,bench,mutants
 CI_CORES ?= 4
 
-.PHONY: ci ci-signoff ci-layout ci-early
-ci: rtl-lint ci-signoff ci-layout ci-early
+.PHONY: ci ci-signoff ci-layout ci-early ci-own
+ci: rtl-lint ci-signoff ci-layout ci-early ci-own
 
 ci-signoff:
 	signoff run signoff/dpc_tile.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/dpc_tile.ci
@@ -87,6 +87,8 @@ ci-layout: place check_floorplan
 
 ci-early: dpc_tile_early dpc_top_early
 
+ci-own: check-xstate check-xstate-gates check-vt check-idle-power
+
 clean-synth:
 	rm -rf $(BUILD)/dpc_tile/synth $(BUILD)/dpc_top/synth $(STAMPS)/synth_*
 
@@ -95,3 +97,4 @@ FORCE:
 # PHYSICAL FLOW AND MODEL CHECKS
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk

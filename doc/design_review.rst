@@ -53,5 +53,8 @@ Notes
 
 DR10 and DR11 were present in the plan and are settled in the specification
 before the APB block was written, so the design never had them. RTL simulation
-can't show DR11 by itself, because it has no reset skew, so the fix is held by
-structure and by an assertion.
+has no reset skew, so DR11 is held by structure and by the assertion
+``configuration_held`` in the APB block, which requires the configuration to
+stay unchanged in every cycle after one with the request high. With the
+configuration registers reset straight from the synchronized reset, the
+assertion fails in ``test=reset_sweep``, which was run once to show it.

@@ -622,6 +622,16 @@ and ``apb_clk`` are bounded by one ``core_clk`` period without clock
 latency, so held configuration lands before the synchronized request that
 qualifies it. Hold is not checked on either kind.
 
+Power and threshold voltage
+---------------------------
+
+- Idle power, the standard-cell power with the bitmap link idle and the
+  passes done, is at most 15% of full-load power. Full load is the workload
+  run's steady window and idle the idle run's window, both of the testbench.
+  The host idles the corrector between swaths, so this is its usual state.
+- SLVT cells are at most 25% of the cells at each level, because of the head's
+  thermal budget. LVT and RVT are unrestricted.
+
 Power grid
 ----------
 

@@ -93,7 +93,7 @@ reason = "START request and completion acknowledge levels, each into a dpc_sync 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.kernel_k0*", "u_apb.kernel_k1*", "u_apb.kernel_k2*", "u_apb.gain*", "u_apb.level*", "u_apb.passes*", "u_apb.bands*"]
-reason = "configuration is written only while BUSY and sampled once by the sequencer when the synchronized START request is seen"
+reason = "configuration is written only while BUSY is 0 and sampled once by the sequencer when the synchronized START request is seen"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

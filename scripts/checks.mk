@@ -1,0 +1,44 @@
+# OWN CHECKS
+# Targets of the specification that sign-off does not measure.
+CHECKS_DIR := $(BUILD)/checks
+SLVT_MAX_PCT := 25
+IDLE_POWER_MAX_PCT := 15
+
+.PHONY: checks check-xstate check-xstate-gates check-vt check-idle-power
+checks: check-xstate check-xstate-gates check-vt check-idle-power
+
+# FOUR-STATE RESET
+XCHECK_HARNESS ?= tests/xcheck/dpc_xcheck_probe.sv tests/xcheck/dpc_xcheck_tb.sv
+KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+check-xstate:
+	tclsh scripts/check_xstate.tcl -sim '$(XCHECK_SIM)' -models '$(CELL_MODELS)' \
+	  -harness '$(XCHECK_HARNESS)' -out $(CHECKS_DIR)/xstate
+
+# The same harness on the netlists, with the kit's cell models in place of the RTL.
+XCHECK_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)
+
+check-xstate-gates: $(XCHECK_NETLISTS)
+	tclsh scripts/check_xstate.tcl -sim '$(XCHECK_SIM_GATES)' -models models/fakeregfile_128x64.v \
+	  -kit_models '$(KIT_MODELS)' -netlists '$(XCHECK_NETLISTS)' \
+	  -harness '$(XCHECK_HARNESS)' -out $(CHECKS_DIR)/xstate_gates
+
+# VT SHARE
+# Synthesized netlists until the flow writes the final ones.
+VT_NETLISTS ?= dpc_tile=$(TILE_NETLIST) dpc_top=$(TOP_NETLIST)
+
+check-vt: $(foreach pair,$(VT_NETLISTS),$(lastword $(subst =, ,$(pair))))
+	tclsh scripts/check_vt.tcl -max $(SLVT_MAX_PCT) $(VT_NETLISTS)
+
+# IDLE POWER
+# Activity of the RTL bench on the synthesized netlists, at the typical corner.
+POWER_TILE_NETLIST ?= $(TILE_NETLIST)
+POWER_TOP_NETLIST ?= $(TOP_NETLIST)
+POWER_TILES ?= all
+
+check-idle-power: $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST)
+	python3 scripts/check_idle_power.py --sim '$(POWER_SIM)' --sim-activity '$(POWER_SIM_ACTIVITY)' \
+	  --models $(CELL_MODELS) --tile-netlist $(POWER_TILE_NETLIST) --top-netlist $(POWER_TOP_NETLIST) \
+	  --sdc-tile constraints/dpc_tile.func.sdc --sdc-top constraints/dpc_top.func.sdc \
+	  --platform $(PLATFORM_DIR) --tiles $(POWER_TILES) --jobs 4 \
+	  --limit-pct $(IDLE_POWER_MAX_PCT) --out $(CHECKS_DIR)/idle_power
