@@ -16,3 +16,10 @@ SIM = poppy sim
 
 # EQUIVALENCE
 EQUIV = eqcheck --config
+
+# OWN CHECKS
+# The four-state reset run, and the bench runs that write activity for power.
+XCHECK_SIM = $(SIM) --timescale {timescale} --seed 1 --top dpc_xcheck_tb -f {files}
+XCHECK_SIM_GATES = $(XCHECK_SIM) -nospecify
+POWER_SIM = $(SIM) --timescale {timescale} --seed 1 --threads 4 --top dpc_tb -f {files} {plusargs}
+POWER_SIM_ACTIVITY = $(POWER_SIM) +vcd_arrays --activity {activity} --activity-from {from_ps}
