@@ -45,3 +45,27 @@ set image_options {}
 # PLACEMENT
 set place_density 0.76
 set scan_fanout 24
+
+# CLOCK TREE
+set clock_max_skew 25            ;# ps, leaves room under the 30 ps port register spread
+set clock_layers M4-M6
+set early_clock_pins {}
+set bank_clock_buffer {}
+set bank_gate_levels 0
+set bank_delay_buffer {}
+set bank_delay_tolerance 0
+set hold_margin 8                ;# ps, hold inside the tile reads worse in flat timing
+set fast_vt_cells *_ASAP7_75t_SL   ;# SLVT, for timing repair after the tree only
+
+# ROUTING
+# Every Vt has its own fillers, because a row takes the implant of its cells.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set routing_adjustments {}
+set pin_column_master {}
+set pin_column_width 0
+set pin_column_keepout 0

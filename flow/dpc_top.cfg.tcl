@@ -16,6 +16,9 @@ set tile_strip {g_tile\[(\d+)\]\.u_tile}
 set bank_strip {g_tile\[(\d+)\]\.u_bank_([ab])\.u_ram}
 set tile_channel 10.0            ;# um between tiles, at most
 set bank_gap 6.0                 ;# um from a tile's spine edge to its banks
+set bank_pin_width 0.024         ;# um, M4 pins on the bank's west edge
+set bank_track_pitch 0.048       ;# um, M5
+set bank_pin_offsets {0 8 20 32} ;# nm, pin edge modulo the M5 pitch, that routed clean
 
 # Ports by edge, with shares of the edge where they are bunched.
 set pin_layers_horizontal {M4 M6}
@@ -44,3 +47,29 @@ set image_options {{{Heat Maps/Placement Density} true}}
 # PLACEMENT
 set place_density 0.70
 set scan_fanout 24
+
+# CLOCK TREE
+# The banks' clock pins stay off the tree while it is built and then go back
+# onto their gates, ahead of the registers behind the same gate.
+set clock_max_skew 25            ;# ps
+set clock_layers M4-M7
+set early_clock_pins {fakeregfile_128x64/rclk fakeregfile_128x64/wclk}
+set bank_clock_buffer BUFx12f_ASAP7_75t_R
+set bank_gate_levels 2
+set bank_delay_buffer BUFx4_ASAP7_75t_R
+set bank_delay_tolerance 10      ;# ps
+set hold_margin 5                ;# ps
+set fast_vt_cells *_ASAP7_75t_SL   ;# SLVT, for timing repair after the tree only
+
+# ROUTING
+# Every Vt has its own fillers, because a row takes the implant of its cells.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set routing_adjustments {}
+set pin_column_master fakeregfile_128x64
+set pin_column_width $bank_pin_width
+set pin_column_keepout 0.036     ;# um of M5 kept off either side of the pin column

@@ -61,6 +61,19 @@ foreach inst [$block getInsts] {
     set y [expr {$core_bottom + $tile_height + $bank_gap}]
     set orient [expr {$side eq "a" ? "R180" : "MX"}]
   }
+
+  # The router reaches the banks' M4 pins cleanly only from some offsets of
+  # the pin edge to the M5 tracks. The bank moves by whole sites, at most a
+  # few, to the nearest one of them.
+  set pin_edge [expr {$orient in {MY R180} ? $bank_width - $bank_pin_width : 0.0}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set trial [expr {$x + $step * $site_width}]
+    set offset [expr {round(($trial + $pin_edge) * 1000) % round($bank_track_pitch * 1000)}]
+    if {$offset in $bank_pin_offsets} {
+      set x $trial
+      break
+    }
+  }
   place_macro -macro_name [$inst getName] -orientation $orient -location [list $x $y]
 }
 

@@ -3,12 +3,31 @@ set results $::env(RESULTS_DIR)
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME).cfg.tcl
 
 # LIBRARIES
+# Stages from the clock tree on set timing_corners and time the slow and the
+# fast corner in one session. The banks have a typical view only, which
+# serves both.
 set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_${corner}_nldm_*]] {
-  read_liberty $lib
-}
-foreach lib $::env(BLOCK_LIBS) {
-  read_liberty $lib
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach scene $timing_corners {
+    set lib_corner [dict get {slow SS fast FF} $scene]
+    set block_libs [dict get {slow BLOCK_LIBS fast BLOCK_FAST_LIBS} $scene]
+    # The FF folder also holds a later SIMPLE RVT release whose XOR arcs do
+    # not match the cells' first library, so only the 2021 and 2022 ones are read.
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_${lib_corner}_nldm_2{1,2}*]] {
+      read_liberty -corner $scene $lib
+    }
+    foreach lib $::env($block_libs) {
+      read_liberty -corner $scene $lib
+    }
+  }
+} else {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_${corner}_nldm_*]] {
+    read_liberty $lib
+  }
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # DESIGN
@@ -32,3 +51,28 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_thread_count $::env(NUM_CORES)
+
+# SLVT SHARE
+proc vt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {TAPCELL*} [$master getName]]} continue
+    if {[string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [format "slvt cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
+# WORST PATHS BY CORNER
+proc report_corner_slack {file} {
+  foreach scene $::timing_corners {
+    foreach delay {max min} {
+      report_checks -path_delay $delay -scenes $scene -format end -group_path_count 3 -digits 1 >> $file
+    }
+  }
+}

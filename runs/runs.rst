@@ -2,8 +2,12 @@ Runs
 ====
 
 Figures are at SS with estimated parasitics and ideal clocks unless a record
-says otherwise. Top figures rest on the placed tile's views and the
-typical-only bank view, so they are estimates.
+says otherwise. From the clock tree on, setup is at SS and hold is the worst
+of SS and FF on the built tree. Rows that end in detailed routing give the
+timing of global routing, and rows marked final that of the flow's own
+extraction. Top figures rest on the tile's views (of the placed tile up to
+place_02, of the routed tile from route_top_01 on) and on the typical-only
+bank view, so they are estimates.
 
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   DRC    Area (um2)
@@ -12,8 +16,20 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `place_top_01`_        placement     -4,974    -602,138     n/a     n/a        n/a    92,856
 `place_02`_ (tile)     placement     -14.1     -797.5       n/a     n/a        n/a    4,720
 `place_02`_ (top)      placement     -19.2     -32.4        n/a     n/a        n/a    92,856
+`cts_tile_01`_         clock tree    +13.7     0            +8.1    n/a        n/a    4,754
+`route_tile_01`_       final         +10.0     0            +7.3    0          0      4,782
+`route_top_01`_        detail route  +4.0      0            +6.5    4 tracks   1,701  94,210
+`route_top_02`_        detail route  +21.3     0            +6.6    4 tracks   1,613  93,710
+`route_top_03`_        detail route  +20.2     0            +6.7    4 tracks   3,318  93,582
+`route_top_04`_        final         +31.6     0            +7.1    4 tracks   0      93,567
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
 .. _place_top_01: place_top_01.rst
 .. _place_02: place_02.rst
+.. _cts_tile_01: cts_tile_01.rst
+.. _route_tile_01: route_tile_01.rst
+.. _route_top_01: route_top_01.rst
+.. _route_top_02: route_top_02.rst
+.. _route_top_03: route_top_03.rst
+.. _route_top_04: route_top_04.rst
