@@ -51,7 +51,8 @@
     "data": [],
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=passes +seed=2"
     ],
     "timescale": "1ns/1ps",
     "seconds": 20

@@ -6,6 +6,24 @@ synth = "build/dpc_tile/synth/dpc_tile.v"
 def = "build/dpc_tile/layout/dpc_tile.def"
 gds = "build/dpc_tile/layout/dpc_tile.gds"
 
+[[extra_bench]]
+top = "dpc_tile_tb"
+files = [
+  "rtl/dpc_pkg.sv",
+  "rtl/dpc_clock_gate.sv",
+  "rtl/dpc_tile_booth.sv",
+  "rtl/dpc_tile_product.sv",
+  "rtl/dpc_tile_update.sv",
+  "rtl/dpc_tile_halo.sv",
+  "rtl/dpc_tile_lane.sv",
+  "rtl/dpc_tile_linebuf.sv",
+  "rtl/dpc_tile_write.sv",
+  "rtl/dpc_tile.sv",
+  "tb/dpc_model_pkg.sv",
+  "tests/tile/dpc_tile_tb.sv"
+]
+plusargs = ["+seed=1 +bursts=200", "+seed=2 +bursts=200"]
+
 # The tile is tested where it stands in the top's bench, which holds the banks.
 [[macro]]
 name = "fakeregfile_128x64"

@@ -640,7 +640,7 @@ module dpc_tb;
     run_swath(random_settings(2), 1'b1);
   endtask
 
-  // Pass counts and extreme settings.
+  // Pass counts, extreme settings and random kernels.
   task automatic test_passes();
     dpc_settings_t cases[$];
     cases.push_back(make_settings(0, 1, 254, 63, 255, 1, 1));
@@ -651,6 +651,15 @@ module dpc_tb;
     foreach (cases[i]) begin
       random_image(1, 20 + 15 * i);
       run_swath(cases[i], 1'(i % 2));
+    end
+
+    // Short swaths of random kernels, gains and levels
+    for (int swath = 0; swath < 30; swath++) begin
+      dpc_settings_t settings;
+      settings = random_settings(1);
+      settings.passes = random_range(2, 3);
+      random_image(1, random_range(10, 90));
+      run_swath(settings, 1'(swath % 2));
     end
   endtask
 
