@@ -83,7 +83,7 @@ ci-signoff:
 	signoff run signoff/dpc_tile.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/dpc_tile.ci
 	signoff run signoff/dpc_top.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/dpc_top.ci
 
-ci-layout: place check_floorplan
+ci-layout: ci-flow check_floorplan gds
 
 ci-early: dpc_tile_early dpc_top_early
 
@@ -97,4 +97,6 @@ FORCE:
 # PHYSICAL FLOW AND MODEL CHECKS
 -include flow/flow.mk
 -include model/model.mk
+# The SLVT share is counted on the routed netlists, after the flow's threshold swaps.
+VT_NETLISTS = dpc_tile=$(BUILD)/dpc_tile/layout/dpc_tile.v dpc_top=$(BUILD)/dpc_top/layout/dpc_top.v
 -include scripts/checks.mk
