@@ -8,11 +8,10 @@ and 185 to 190 ps of insertion at SS, well inside the tile's 250 ps. Timing
 repair after the tree left the tile short::
 
     [WARNING RSZ-0062] Unable to repair all setup violations.
-    [INFO RSZ-9962] The miss is over 4 % of the period, so it was not closed
-    at higher prices or in the clock tree.
-    [INFO LPN-0116] The worst path runs from
-    g_lane\[3\].u_lane.g_hold.vsum_prev2_q\[5\]$_DFF_P_/CLK to
-    g_lane\[0\].u_lane.hprod_left1_q\[21\]$_DFF_P_/D, with slack -29.766.
+
+The worst path ran from ``g_lane[3].u_lane.g_hold.vsum_prev2_q[5]`` to
+``g_lane[0].u_lane.hprod_left1_q[21]``, with slack -29.8 ps. The repair
+stopped because the miss was over 4% of the period.
 
 Diagnosis
 ---------
