@@ -29,8 +29,9 @@ DR6       STATUS reads busy 0 with the old DONE right after    high      BUSY is
 DR7       Link port budgets against insertion delay            rejected  Budgets count from the mean clock arrival at the     sign-off ``sdc`` and ``clocks`` checks
                                                                          port registers, so insertion does not come out of
                                                                          them. Port registers stay within 30 ps of the mean
-DR8       Banks clocked with the registers put about 30 ps of  medium    Bank clock pins run 60 to 100 ps ahead of the        flat hold timing at FF; hold buffer count
-          hold shortfall on each of 1,920 bank inputs at FF              registers                                            (not yet run: needs the clock tree)
+DR8       Banks clocked with the registers put about 30 ps of  medium    Bank clock pins run 60 to 100 ps ahead of the        hold at FF in the routed top; hold buffer count
+          hold shortfall on each of 1,920 bank inputs at FF              registers                                            (``route_top_04``: lead 26 ps, not yet 60,
+                                                                                                                              4,731 hold buffers; open)
 DR9       The top's IR share leaves no margin with the banks   medium    0.4% in the tile, 1.6% at the top, top fed at the    sign-off ``ir`` at both levels (not yet
           at 3 mW each                                                   specification's bump sites                          run: needs the routed grid)
 DR10      A core reset lands after the core took START but     high      An abort clears the request on the APB side, and     ``test=resets`` (core reset swept over

@@ -189,6 +189,15 @@ in the order 16, -2, -1, 17, as they arrive, and filters them in the order -2,
 The datapath widths rely on ``2*K0 + 2*K1 + K2 = 256``, so ``K1`` is at most
 128. The APB block refuses any other kernel.
 
+Every tile register is behind the root gate, so a cycle at the tile's pins
+is an edge that the gate passes, and a stopped clock stretches the current
+cycle. A reset drops the jobs in flight and brings ``wr_valid`` low, with
+``clk_en`` low too, because the gate opens in reset. It does not clear the
+line buffers: the next job of each pass carries ``job_first``. With
+``job_read = 0`` the whole incoming row is zero, its halo columns included.
+The top never issues two jobs of one pass ``J`` cycles apart, but the tile
+takes them.
+
 Read-to-write latency
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -542,6 +551,11 @@ registers, because every bank input needs 50 ps of hold (55 ps derated) and
 the read path into the tile has about 196 ps of hold margin. Registers on each
 link's port paths stay within 30 ps of their mean arrival.
 
+The layout reaches about 190 ps in the tile and about 318 ps at the top to
+the tile clock pins, 500 ps in all. The top is over its 300 ps share and the
+banks lead the registers' mean by about 26 ps, short of the 60 to 100 ps
+planned. Both stay open (run records ``route_top_04``).
+
 Port budgets
 ------------
 
@@ -630,7 +644,9 @@ Power and threshold voltage
   run's steady window and idle the idle run's window, both of the testbench.
   The host idles the corrector between swaths, so this is its usual state.
 - SLVT cells are at most 25% of the cells at each level, because of the head's
-  thermal budget. LVT and RVT are unrestricted.
+  thermal budget. LVT and RVT are unrestricted. Synthesis and placement use
+  LVT and RVT only, and SLVT enters through threshold swaps alone after the
+  clock tree, where setup needs them.
 
 Power grid
 ----------
