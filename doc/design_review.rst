@@ -7,47 +7,75 @@ The first nine come from the first round, the last three from a second round
 on the same plan. The fixes are part of the specification, and the last
 column names the test or run that covers each one.
 
-========  ===================================================  ========  ===================================================  ==========================================
-Id        Failing case                                         Severity  Fix or reason for none                               Covered by
-========  ===================================================  ========  ===================================================  ==========================================
-DR1       A job must update and filter 20 columns (16 own,     high at   A halo unit with its own update and vertical        ``test=workload`` (jobs every frame with
-          4 halo) in 16 / LANES cycles; at LANES = 2 the       LANES=2   filter takes the halo columns one a cycle. The       live halo data across every strip edge);
-          read-to-write latency would reach 17 cycles                    latency is 8 + J cycles, 16 at LANES = 2             write-latency assertion in the tile
-DR2       Rows outside each band taken as zero make a          high      The window crosses band boundaries inside a          ``test=workload`` and ``test=fill``
-          uniform fill of 200 come out as 255, 206, 194 on               swath; the banks are a ring of 64 rows and each      (uniform fill over two bands, patterns
-          rows 0 to 2 of every band                                      pass's line buffer runs on across bands             across band edges, against the model)
-DR3       A core or APB reset alone flips the START toggle     high      Four-phase START request and acknowledge; an APB     ``test=resets`` (resets alone after odd
-          and starts a swath that nobody asked for                       reset clears only an untaken request                 and even START counts)
-DR4       The tile's root gate can't reopen once ``clk_en``    high      ``clk_en``, ``core_rst_n``, ``scan_en`` and          ``test=idle`` (two swaths with idle
-          falls, because its inputs are registered behind it             ``scan_mode`` are not registered behind the gate;    between, core reset in idle); scan shift
-                                                                         gates open in reset and in scan mode                 simulation after idle
-DR5       A port takes a transfer on the edge at which its     high      ``bm_ready``, ``dose_valid`` and ``apb_pready`` are  assertions in the testbench on every
-          logic's reset asserts, and the beat is lost                    gated by the reset synchronizer's output;            handshake at reset assertion and release
-                                                                         ``apb_pready`` stays low until release
-DR6       STATUS reads busy 0 with the old DONE right after    high      BUSY is set by the START write; one completion       ``test=apb`` (STATUS in the first access
-          START, or busy 0 and done 0 at completion                      handshake carries the outcome                        after START and around completion)
-DR7       Link port budgets against insertion delay            rejected  Budgets count from the mean clock arrival at the     sign-off ``sdc`` and ``clocks`` checks
-                                                                         port registers, so insertion does not come out of
-                                                                         them. Port registers stay within 30 ps of the mean
-DR8       Banks clocked with the registers put about 30 ps of  medium    Bank clock pins run 60 to 100 ps ahead of the        hold at FF in the routed top; hold buffer count
-          hold shortfall on each of 1,920 bank inputs at FF              registers                                            (``route_top_04``: lead 26 ps, not yet 60,
-                                                                                                                              4,731 hold buffers; open)
-DR9       The top's IR share leaves no margin with the banks   medium    0.4% in the tile, 1.6% at the top, top fed at the    sign-off ``ir`` at both levels (not yet
-          at 3 mW each                                                   specification's bump sites                          run: needs the routed grid)
-DR10      A core reset lands after the core took START but     high      An abort clears the request on the APB side, and     ``test=resets`` (core reset swept over
-          before the APB block saw ``ack``; after the reset              START is refused until the core is out of reset      every cycle of the START handshake, then
-          the core sees ``req`` high and runs a swath that               and both handshakes are closed. The core reset's     no swath may start and ``bm_ready`` stays
-          the host was told had aborted                                  minimum length covers the APB block clearing         low)
-                                                                         ``req``
-DR11      An APB reset asserts just before the edge of a       high      The configuration registers reset from a registered  assertion in the APB block (configuration
-          START write; skew clears some configuration flops              copy of the APB reset, one edge after the request    never changes at the edge where the
-          while the request flop sets, and the core samples              register; ``apb_pready`` waits for that copy         request rises under reset); ``test=resets``
-          a damaged configuration                                                                                             (APB reset at each edge around START)
-DR12      Scan capture clocks the APB registers and the core   medium    A third timing analysis, ``capture``                 capture analysis at SS and FF (open until
-          from ``core_clk``; their paths are crossings in                (``scan_mode = 1``, ``scan_en = 0``, ``core_clk``    routed; listed in the pending items)
-          func and blocked in shift, so their hold is timed              at 5 ns) with the crossings timed as single-clock
-          in no mode                                                     paths
-========  ===================================================  ========  ===================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1
+     - A job must update and filter 20 columns (16 own, 4 halo) in 16 / LANES cycles; at LANES = 2 the read-to-write latency would reach 17 cycles
+     - high at LANES=2
+     - A halo unit with its own update and vertical filter takes the halo columns one a cycle. The latency is 8 + J cycles, 16 at LANES = 2
+     - ``test=workload`` (jobs every frame with live halo data across every strip edge); write-latency assertion in the tile
+   * - DR2
+     - Rows outside each band taken as zero make a uniform fill of 200 come out as 255, 206, 194 on rows 0 to 2 of every band
+     - high
+     - The window crosses band boundaries inside a swath; the banks are a ring of 64 rows and each pass's line buffer runs on across bands
+     - ``test=workload`` and ``test=bands`` (uniform fill over two bands, patterns across band edges, against the model)
+   * - DR3
+     - A core or APB reset alone flips the START toggle and starts a swath that nobody asked for
+     - high
+     - Four-phase START request and acknowledge; an APB reset clears only an untaken request
+     - ``test=core_reset`` and ``test=apb_reset`` (resets alone after odd and even START counts)
+   * - DR4
+     - The tile's root gate can't reopen once ``clk_en`` falls, because its inputs are registered behind it
+     - high
+     - ``clk_en``, ``core_rst_n``, ``scan_en`` and ``scan_mode`` are not registered behind the gate; gates open in reset and in scan mode
+     - ``test=idle`` (two swaths with idle between, core reset in idle); scan shift simulation after idle (not yet written)
+   * - DR5
+     - A port takes a transfer on the edge at which its logic's reset asserts, and the beat is lost
+     - high
+     - ``bm_ready``, ``dose_valid`` and ``apb_pready`` are gated by the reset synchronizer's output; ``apb_pready`` stays low until release
+     - assertions in the testbench on every handshake at reset assertion and release
+   * - DR6
+     - STATUS reads busy 0 with the old DONE right after START, or busy 0 and done 0 at completion
+     - high
+     - BUSY is set by the START write; one completion handshake carries the outcome
+     - ``test=apb`` (STATUS in the first access after START and around completion)
+   * - DR7
+     - Link port budgets against insertion delay
+     - rejected
+     - Budgets count from the mean clock arrival at the port registers, so insertion does not come out of them. Port registers stay within 30 ps of the mean
+     - sign-off ``sdc`` and ``clocks`` checks
+   * - DR8
+     - Banks clocked with the registers put about 30 ps of hold shortfall on each of 1,920 bank inputs at FF
+     - medium
+     - Bank clock pins run 60 to 100 ps ahead of the registers
+     - hold at FF in the routed top; hold buffer count (``route_top_04``: lead 26 ps, not yet 60, 4,731 hold buffers; open)
+   * - DR9
+     - The top's IR share leaves no margin with the banks at 3 mW each
+     - medium
+     - 0.4% in the tile, 1.6% at the top, top fed at the specification's bump sites
+     - sign-off ``ir`` at both levels (not yet run)
+   * - DR10
+     - A core reset lands after the core took START but before the APB block saw ``ack``; after the reset the core sees ``req`` high and runs a swath that the host was told had aborted
+     - high
+     - An abort clears the request on the APB side, and START is refused until the core is out of reset and both handshakes are closed. The core reset's minimum length covers the APB block clearing ``req``
+     - ``test=reset_sweep`` (core reset swept over every cycle of the START handshake, then no swath may start and ``bm_ready`` stays low)
+   * - DR11
+     - An APB reset asserts just before the edge of a START write; skew clears some configuration flops while the request flop sets, and the core samples a damaged configuration
+     - high
+     - The configuration registers reset from a registered copy of the APB reset, one edge after the request register; ``apb_pready`` waits for that copy
+     - assertion ``configuration_held`` in the APB block (configuration unchanged while the request is high); ``test=reset_sweep`` (APB reset at each edge around START)
+   * - DR12
+     - Scan capture clocks the APB registers and the core from ``core_clk``; their paths are crossings in func and blocked in shift, so their hold is timed in no mode
+     - medium
+     - A third timing analysis, ``capture`` (``scan_mode = 1``, ``scan_en = 0``, ``core_clk`` at 5 ns) with the crossings timed as single-clock paths
+     - capture analysis at SS and FF in the routed top: open, with test-mode misses listed in the pending items
 
 Notes
 -----

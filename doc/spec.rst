@@ -223,14 +223,14 @@ The sequencer works in frames of 24 cycles, one swath row a frame in steady
 state. All offsets below are of the bank clock edge that performs the access,
 counted from the frame's start.
 
-===================  =================================  ====================
-Access               Offsets (mod 24)                   Port
-===================  =================================  ====================
-pass ``k + 1`` read  ``k * J``, ``k * J + 1``           read
-output read          2, 3                               read
-pass ``k + 1`` write ``k * J + W + 2``, ``k*J + W + 3`` write
-refill write         4, 5                               write
-===================  =================================  ====================
+====================  ========================================  ======
+Access                Offsets (mod 24)                          Port
+====================  ========================================  ======
+pass ``k + 1`` read   ``k * J`` and ``k * J + 1``               read
+output read           2 and 3                                   read
+pass ``k + 1`` write  ``k * J + W + 2`` and ``k * J + W + 3``   write
+refill write          4 and 5                                   write
+====================  ========================================  ======
 
 Engine writes have fixed slots and never wait. At LANES = 4 the engine writes
 fall on offsets 12, 13, 16, 17, 20 and 21, at LANES = 3 on 14, 15, 20, 21, 2
