@@ -22,12 +22,14 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `route_top_02`_        detail route  +21.3     0            +6.6    4 tracks   1,613  93,710
 `route_top_03`_        detail route  +20.2     0            +6.7    4 tracks   3,318  93,582
 `route_top_04`_        final         +31.6     0            +7.1    4 tracks   0      93,567
+`signoff_tile_01`_     sign-off      +16.1     0            +7.0    n/a        0      4,751
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
 .. _place_top_01: place_top_01.rst
 .. _place_02: place_02.rst
 .. _cts_tile_01: cts_tile_01.rst
+.. _signoff_tile_01: signoff_tile_01.rst
 .. _route_tile_01: route_tile_01.rst
 .. _route_top_01: route_top_01.rst
 .. _route_top_02: route_top_02.rst
