@@ -1,7 +1,7 @@
 Both levels placed after the link reset and clock mux fixes
 ===========================================================
 
-The run of ``make place`` at commit de95c29 took both levels from a fresh
+The run of ``make place`` at commit 82c5285 took both levels from a fresh
 synthesis through detailed placement in 80 s on eight threads. Two RTL
 changes came from ``place_top_01``: each link edge now has its own reset
 synchronizer, and the clock mux wrapper is built from an inverter and three

@@ -2,7 +2,7 @@ First whole sign-off run of the tile
 ====================================
 
 ``signoff run signoff/dpc_tile.toml -j 4`` ran on the routed tile of the
-flow at commit ea42bf1 (tile RTL and flow as at 53e49af) and took 35 minutes.
+flow at commit 4833d4a (tile RTL and flow as at bd819c3) and took 35 minutes.
 The verdict was SIGNOFF FAIL, but every failing check failed only because
 its pending row had nothing left under it. The items that are really open
 are these::

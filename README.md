@@ -17,7 +17,7 @@ items are listed in `signoff/pending`. RTL freeze has not been declared.
 
 ## Targets and results
 
-Layout figures come from the CI run of commit 53e49af on a clean clone
+Layout figures come from the CI run of commit bd819c3 on a clean clone
 (36 minutes), and are the layout flow's own timing at SS and FF with
 extracted parasitics. Top figures rest on the routed tile's views and the
 typical-only bank view, so they are estimates. Sign-off figures name their
