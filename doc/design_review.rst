@@ -75,7 +75,7 @@ column names the test or run that covers each one.
      - Scan capture clocks the APB registers and the core from ``core_clk``; their paths are crossings in func and blocked in shift, so their hold is timed in no mode
      - medium
      - A third timing analysis, ``capture`` (``scan_mode = 1``, ``scan_en = 0``, ``core_clk`` at 5 ns) with the crossings timed as single-clock paths
-     - capture analysis at SS and FF in the routed top: open, with test-mode misses listed in the pending items
+     - capture analysis at SS and FF in the routed top (``route_top_04``): functional paths pass; 16 scan-chain hold paths from core into APB registers miss by 21 ps, listed in the pending items
 
 Notes
 -----
