@@ -80,7 +80,7 @@ var
   rows_sent: count_t;
   buffer_free_messages: buffers_t;
 
--- HELPERS
+-- FUNCTIONS
 function entry_of(row: row_t): entry_t;
 begin
   return row % RING;

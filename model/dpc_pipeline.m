@@ -116,7 +116,7 @@ var
   cycle: cycle_t;
   first_beat: cycle_t;
 
--- HELPERS
+-- FUNCTIONS
 function entry_of(row: row_t): entry_t;
 begin
   return row % RING;
