@@ -4,6 +4,7 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
+-include tools/scan.mk
 
 # SOURCES
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -76,8 +77,8 @@ early: $(EARLY_TILE) $(EARLY_TOP)
 CI_CHECKS ?= lock,design,bench,mutants
 CI_CORES ?= 4
 
-.PHONY: ci ci-signoff ci-layout ci-early ci-own
-ci: rtl-lint ci-signoff ci-layout ci-early ci-own
+.PHONY: ci ci-signoff ci-layout ci-early ci-own ci-equiv
+ci: rtl-lint ci-signoff ci-layout ci-early ci-own ci-equiv
 
 ci-signoff:
 	signoff run signoff/dpc_tile.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/dpc_tile.ci
@@ -87,7 +88,9 @@ ci-layout: ci-flow check_floorplan gds
 
 ci-early: dpc_tile_early dpc_top_early
 
-ci-own: check-xstate check-xstate-gates check-vt check-idle-power
+ci-equiv: equiv
+
+ci-own: check-xstate check-xstate-gates check-vt check-idle-power check-scan
 
 clean-synth:
 	rm -rf $(BUILD)/dpc_tile/synth $(BUILD)/dpc_top/synth $(STAMPS)/synth_*
@@ -96,7 +99,10 @@ FORCE:
 
 # PHYSICAL FLOW AND MODEL CHECKS
 -include flow/flow.mk
+-include tools/equiv.mk
 -include model/model.mk
 # The SLVT share is counted on the routed netlists, after the flow's threshold swaps.
 VT_NETLISTS = dpc_tile=$(BUILD)/dpc_tile/layout/dpc_tile.v dpc_top=$(BUILD)/dpc_top/layout/dpc_top.v
 -include scripts/checks.mk
+-include scripts/scan.mk
+-include scripts/flat.mk

@@ -1,25 +1,37 @@
 Own checks
 ==========
 
-Sign-off does not measure three of the block's targets, so we cover them with
-short scripts of our own. Each runs from the project root through make, writes
-its scratch files under ``build/checks/``, prints one verdict line and exits
-non-zero on a failure. A check that cannot run fails as well.
+Sign-off does not measure some of the block's targets, and times the top
+against the tile's views only, so we cover these with scripts of our own.
+Each runs from the project root through make, writes its scratch files under
+``build/``, prints its verdict and exits non-zero on a failure. A check that
+cannot run fails as well.
 
-==================  ===============================================  =========  ======================
-Check               Measures                                         Limit      Command
-==================  ===============================================  =========  ======================
-Four-state reset    control outputs of ``dpc_top`` after both        no X or Z  ``make check-xstate``
+==================  ===============================================  =============  ===========================
+Check               Measures                                         Limit          Command
+==================  ===============================================  =============  ===========================
+Four-state reset    control outputs of ``dpc_top`` after both        no X or Z      ``make check-xstate``
                     resets, from an all-X start
-SLVT share          SLVT cells among the standard cells of each      25%        ``make check-vt``
+SLVT share          SLVT cells among the standard cells of each      25%            ``make check-vt``
                     level's netlist
-Idle power          standard-cell power with the bitmap link idle    15%        ``make check-idle-power``
+Idle power          standard-cell power with the bitmap link idle    15%            ``make check-idle-power``
                     and the passes done, against full load
-==================  ===============================================  =========  ======================
+Scan shift          a pattern through every chain of the last        exact, no X    ``make check-scan``
+                    netlists, 16 in the tile, 4 + 192 at the top
+Equivalence         the last netlist of the flow at each level       proved         ``make equiv``
+                    against the RTL
+Flat timing         setup, hold, recovery and removal of             0              ``make flat-timing``
+                    ``dpc_top`` with the tiles from their own
+                    cells, every mode at SS and FF
+Clock across the    insertion to the tile registers, the bank        650 ps,        ``make check-clock-tree``
+hierarchy           clock lead and the link registers' spread,       60 to 100 ps,
+                    at SS and FF                                     30 ps
+==================  ===============================================  =============  ===========================
 
-``make checks`` runs all three, the reset check on the RTL and on the
-netlists. The simulator, its options and its activity output are set in the
-tool layer (see ``tools/``), so the scripts take the command lines from make.
+``make checks`` runs the first three, the reset check on the RTL and on the
+netlists. CI runs them with the scan shift and the equivalence proof. The
+simulator, the equivalence checker and their options are set in the tool
+layer (see ``tools/``), so the scripts take the command lines from make.
 
 Four-state reset
 ----------------
@@ -142,3 +154,333 @@ The twelve tiles range from 7.23 to 7.67 mW at full load and are at
 0.029 mW each in idle, almost all of it leakage. The top keeps 4.0% of its
 full-load power in idle. The run takes about 5 minutes on
 four processes, most of it in OpenSTA.
+
+Scan shift
+----------
+
+``make check-scan`` shifts a pseudo-random pattern through every scan chain
+of the last netlists of the flow in shift mode (``scan_mode`` and ``scan_en``
+high, see the specification, Modes and scan). It has two parts:
+
+- ``make check-scan-tile`` runs the tile netlist alone, with its 16 chains;
+- ``make check-scan-top`` runs the top netlist with the tile netlist in all
+  twelve tiles, so that one run covers the top's 4 chains and the 192 tile
+  chains from ``scan_tile_in[16t + c]`` to ``scan_tile_out[16t + c]``.
+
+Each chain's length comes from the chain report that the stitching step
+writes for its level (``reports/scan_chains.txt`` in the level's layout
+folder). The tile's report must list exactly 16 chains and the top's 4, and
+their lengths must add up to the number of scan flops in the level's
+netlist. At the top, tile chain ``16t + c`` takes the length of chain ``c``
+of the tile's report. The kit's scan flops have only an inverted output, so
+we expect a chain of odd length to return its pattern inverted.
+
+The harness in ``tests/scan/`` drives each chain from its own xorshift
+generator at the 5 ns shift period and records what comes out. It shifts for
+twice the longest chain plus 32 edges, so every chain is filled and then
+flushed at least once. From edge L on, where L is the chain's length, each
+sample must equal the bit driven L edges earlier, inverted when L is odd.
+An unknown sample counts as wrong.
+
+The run holds the conditions in which the shift must work by itself:
+
+- every register starts unknown, because the netlists run on the kit's cell
+  models with timing checks off, with the same LVT and SLVT copies as the
+  reset check and the kit's empty modules for fill, tap and decap cells;
+- the tile's ``clk_en`` is low, so only ``scan_mode`` opens the root gate;
+- ``apb_clk`` is held low, so the APB registers shift only if the clock mux
+  gives them ``core_clk``;
+- both resets are released and every data input is unknown.
+
+The check fails on a wrong or unknown sample, a chain missing from a report,
+a chain count other than 16 or 4, a chain without its pass line in the log,
+a simulator error, and a run longer than ``SCAN_TIMEOUT`` (300 s). For the
+first four failed chains of each group, the harness also finds the input,
+length and inversion that the output does follow, so a swapped or shortened
+chain is named in the log.
+
+``SCAN_TILE_NETLIST``, ``SCAN_TOP_NETLIST``, ``SCAN_TILE_REPORT`` and
+``SCAN_TOP_REPORT`` choose other inputs, and ``SCAN_OUT`` the scratch folder
+(``build/scan/``). A netlist and its report must come from the same run of
+the flow, because the stitching step orders the chains anew on every run.
+
+Note the limits of the check:
+
+- The simulation has no delays, so it says nothing about setup or hold on
+  the chains. Shift timing is left to sign-off's slack check in the
+  ``shift`` mode.
+- It covers the shift alone. No capture cycle is run.
+- Balance and the chains' end flops are held by the floorplan check on the
+  placed database, not here.
+
+We fed the check these bad inputs, made by sed in ``build/scan/``:
+
+====================================================  ====================================================
+Bad input                                             Result
+====================================================  ====================================================
+tile netlist with the scan inputs of two flops        FAIL: ``scan_out[1]`` follows input 11 at length
+exchanged (one in chain 1, one in chain 11)           371, ``scan_out[11]`` input 1 at length 177, both
+                                                      inverted
+tile netlist with one flop's scan input tied to       FAIL: ``scan_out[11]``, output follows no input
+``1'b0``
+top netlist with one flop's scan input tied to        FAIL: 25 of 196 chains, ``scan_out[2]`` and chains
+``1'b0``, run with the first bad tile netlist         1 and 11 of every tile
+tile report with one flop moved from chain 6 to       FAIL: ``scan_out[5]`` and ``scan_out[6]`` both
+chain 5 (lengths 275 and 273)                         follow their inputs at length 274, not inverted
+tile report without chain 5                           FAIL before the run: 15 chains, not 16
+tile report with chain 5 at 275 flops                 FAIL before the run: 4,385 flops on the chains
+                                                      against 4,384 in the netlist
+tile netlist without its ``endmodule``                FAIL: simulator exit 1 before any chain was checked
+top run with ``SCAN_TIMEOUT=2``                       FAIL: time-out after 2 s
+====================================================  ====================================================
+
+Results on the routed netlists, four simulator threads:
+
+===========  ======  ===============  ========  =====  ======  ======
+Run          Chains  Flops            Inverted  Edges  Result  Time
+===========  ======  ===============  ========  =====  ======  ======
+tile         16      274 each         none      580    pass    2 s
+top, own     4       2,564 to 2,565   3 of 4    5,162  pass    8 s
+top, tiles   192     274 each         none      5,162  pass    same run
+===========  ======  ===============  ========  =====  ======  ======
+
+Every chain returned its pattern exactly from the edge at which it was full,
+with no unknown sample after that. The top run compares 4,888 bits on each
+tile chain and about 2,600 on each of its own.
+
+Equivalence
+-----------
+
+We prove at each level that the last netlist of the layout flow does what the
+RTL does. That netlist comes after scan swap, scan stitching, the clock tree,
+timing repair and fill, so the proof covers every change that layout makes to
+the logic. The tile is proved whole. At the top the twelve ``dpc_tile``
+instances and the 24 bank macros are compared at their pins, since the tile
+has its own proof and the macros have no logic in their views.
+
+Each level runs two jobs:
+
+========  ==================================  ==================================
+Job       Inputs held                         Covers
+========  ==================================  ==================================
+func      ``scan_en`` = 0, ``scan_mode`` = 0  the functional mode
+capture   ``scan_en`` = 0                     both values of ``scan_mode``, so
+                                              the APB clock mux, the forced
+                                              clock gates and the reset bypass
+                                              as well
+========  ==================================  ==================================
+
+Registers are matched by behaviour, not by name, and the netlist may power
+up in any state. The claim is that whatever the netlist does from its
+power-up state, the RTL does from some power-up state of its own. An unknown
+value in the RTL must be matched by the netlist for each value it can take.
+
+Some parts are left out on purpose:
+
+- ``scan_out`` is taken off both sides at each level, because the RTL ties
+  it low and the flow stitches the chains to it. ``scan_tile_out`` at the
+  top stays in, since it carries the tiles' chain outputs in the RTL too.
+- Fill, tap and decap cells are dropped. The netlist copy is refused if one
+  of them has a connection.
+- The top has two clocks, so the guard against pulses on clocks, clears and
+  crossings is off there. Clock domain crossings are left to sign-off. The
+  tile has one clock and keeps the guard.
+- Scan shift (``scan_en`` = 1) is not proved. The scan shift simulation
+  covers it.
+
+How to run it
+~~~~~~~~~~~~~
+
+``make equiv`` runs both levels, and ``make equiv-tile`` or
+``make equiv-top`` one of them. The netlists default to the final ones of
+the flow, and make brings the layout up to date first. Another netlist can
+be given as ``EQUIV_TILE_NETLIST`` or ``EQUIV_TOP_NETLIST``, for example a
+copy taken while the layout is rerun::
+
+    make equiv-tile EQUIV_TILE_NETLIST=build/equiv/dev/dpc_tile.v
+
+A level reruns when the checksum of its netlist, its RTL, the synthesis
+stages, the libraries or the check's own scripts changes. ``EQUIV_MODES``
+picks the jobs (``func capture`` by default). The scratch files go to
+``build/equiv/LEVEL/``. For each job the check prints the checker's verdict,
+its run time and peak memory, and PASS or FAIL. It passes only on a proof.
+A difference, no answer within the time budget (1,800 s) and a job that
+cannot run all fail. The tool layer holds the commands and the job settings
+(see ``tools/``).
+
+Seen to fail
+~~~~~~~~~~~~
+
+``make equiv-fault`` turns one AND2 into an OR2 in a copy of the tile
+netlist and runs the tile's ``func`` job on it. The gate is the first that
+feeds ``g_lane[0].u_lane.hprod_centre_q``. The target passes only if the
+checker reports a difference.
+
+=====================================  ================================================
+Bad input                              Result
+=====================================  ================================================
+tile copy, ``_33047_`` (AND2) turned   FAIL: NOT-EQUIVALENT, ``wr_b[14]`` differs after
+into OR2, feeding                      22 cycles (49 s)
+``hprod_centre_q[0]`` of lane 0
+top copy, ``_37857_`` (AND2) turned    FAIL: NOT-EQUIVALENT at ``dose_valid`` (71 s)
+into OR2, feeding
+``u_output.mark[1]``
+good tile netlist with a 2 s budget    FAIL: no answer, exit 2
+top netlist laid out before the bank   FAIL: no answer after 821 s, because the new
+macros got a clock gate of their own,  stages did not fit the old netlist
+against the RTL with that gate
+=====================================  ================================================
+
+The last row shows why no answer must fail. The two designs may well agree,
+but the check could not show it, and only a new layout settles it.
+
+Results
+~~~~~~~
+
+Both levels, with the final netlists of the flow, four threads each:
+
+=========  =======  ==========  ========  ===========  =======================
+Level      Job      Verdict     Time (s)  Memory (MB)  Compared
+=========  =======  ==========  ========  ===========  =======================
+dpc_tile   func     equivalent  20.0      893          129 outputs
+dpc_tile   capture  equivalent  19.6      885          129 outputs
+dpc_top    func     equivalent  7.2       745          293 outputs, 6,588 pins
+                                                       of tiles and macros
+dpc_top    capture  equivalent  8.5       781          293 outputs, 6,588 pins
+                                                       of tiles and macros
+=========  =======  ==========  ========  ===========  =======================
+
+Making the reference and the netlist copy takes a few seconds more for each
+level. The tile netlist holds 4,385 register bits against 4,391 in the RTL,
+and the checker matched them without a pairing by name.
+
+Flat timing
+-----------
+
+Sign-off times the top against the tile's timing views, so paths that cross
+a tile's edge are never timed through the tile's own cells. ``make
+flat-timing`` times ``dpc_top`` as one design. Each session reads:
+
+- the ASAP7 NLDM libraries of its corner (the 2021 and 2022 releases) and the
+  bank's typical view;
+- the top's final netlist and the tile's final netlist, which supplies the
+  ``dpc_tile`` module for all twelve instances;
+- the top's SPEF, and the tile's SPEF once for each instance into its place in
+  the hierarchy (``read_spef -path``);
+- the top's SDC of the mode, with propagated clocks. The SDC is read after
+  the parasitics, because its port delays count from the mean clock arrival,
+  and the parasitics are then read again for the output loads that it sets.
+
+There is one session for each of the modes ``func``, ``shift`` and
+``capture`` at SS and at FF. The netlists and SPEFs are make variables
+(``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_TILE_NETLIST``,
+``FLAT_TILE_SPEF``), by default the files that the final stage of each level
+writes. ``FLAT_MODES`` and ``FLAT_CORNERS`` choose the sessions.
+
+The report ``build/flat/flat_timing.rpt`` holds, for each session:
+
+- the worst setup, hold, recovery and removal slack, with the total negative
+  slack and the count of failing endpoints. Recovery and removal are the
+  checks at the asynchronous pins, and setup and hold those at every other
+  endpoint;
+- the worst setup and hold paths across a tile boundary, into the banks and
+  over the whole design, and the worst path of each kind in full.
+
+A session fails when any of these holds:
+
+- a slack is below ``FLAT_SLACK_MIN_PS`` (0 by default);
+- a list of setup or hold paths is empty;
+- a driver without parasitics has a load, or a driver is only partly
+  annotated;
+- an endpoint is unconstrained;
+- the design has other than twelve tile instances;
+- a command fails, which ends the session without a verdict.
+
+Drivers of nets without loads are counted and not failed (unused full adder
+outputs, the scan-out port buffers that the chains bypass, spare leaf buffers
+of the tree). Input ports that connect to nothing, which the timer lists as
+unconstrained, are reported by name and not failed, because they end no
+path. Every session runs, so the report is whole, and the target fails if
+one of them fails. ``build/flat/flat_timing.txt`` keeps the summary lines.
+The six sessions take about 2 minutes on four threads.
+
+Clock across the hierarchy
+--------------------------
+
+``make check-clock-tree`` loads the same flat design with the ``func``
+constraints at SS and at FF and reads the rising ``core_clk`` arrival at
+every register clock pin, at the tiles' clock pins and at the banks' ``rclk``
+and ``wclk``. Means, shares and spreads use the midpoint of the early and
+late arrival. Insertion uses the late arrival, with the 5% derate.
+
+======================  =================================================  ==================
+Figure                  Definition                                         Limit
+======================  =================================================  ==================
+Insertion               latest arrival at a tile register, at SS           650 ps
+Top's share             arrival at each tile's clock pin                   300 ps budget
+Tile's share            mean tile register arrival less the tile pin's     250 ps budget
+Spread                  of all tile registers, and of each tile            none
+Bank lead               mean of the registers that launch into a bank or   60 to 100 ps, for
+                        capture its read data, less the mean of its clock  each bank and for
+                        pins                                               all together
+Link registers          largest distance of a register on the ``bm_*`` or  30 ps
+                        ``dose_*`` port paths from the mean of its link
+======================  =================================================  ==================
+
+The registers behind a bank or a link are found by walking the timing graph
+from its pins. The walk stops at a tile's pins, so it is taken again from
+each tile pin that it meets, and the tiles' write registers count for their
+banks. The report ``build/flat/clock_tree.rpt`` lists each tile and each
+bank, and the offset of each link's mean from the mean of every register,
+which is where the port budgets count from. The shares are reported against
+their budgets and do not fail the check. The check fails on a missed limit,
+on a tile, bank or link without a register or an arrival, on a loaded driver
+without parasitics and on a command that fails. The limits are the make
+variables ``CLOCK_INSERTION_MAX_PS``, ``BANK_LEAD_MIN_PS``,
+``BANK_LEAD_MAX_PS`` and ``PORT_SPREAD_MAX_PS``. Both corners take about a
+minute.
+
+Rows for Seen to fail
+---------------------
+
+=========================  ==================================================  ============================================
+Check                      Bad input                                           Result
+=========================  ==================================================  ============================================
+Flat timing                ``FLAT_SLACK_MIN_PS=15``, func at SS                FAIL: setup 10.0 ps and hold 7.5 ps
+Flat timing                tile SPEF copy without the net of one write         FAIL: 12 loaded drivers without parasitics,
+                           register output                                     one in each tile
+Flat timing                func SDC copy without the ``dose_*`` output delays  FAIL: 65 unconstrained endpoints
+Flat timing                func SDC copy with a misspelled command             FAIL: the session ends with the error and
+                                                                               no verdict
+Flat timing                func SDC copy whose ``core_clk`` has no source      FAIL: 126,613 unconstrained endpoints, and
+                                                                               the lists across tile boundaries and into
+                                                                               the banks are empty
+Clock across the           limits lowered to 450 ps insertion, a lead of 10    FAIL: insertion 470.9 ps, a bank lead of
+hierarchy                  to 40 ps and 5 ps for the link registers            51.5 ps, ``dose`` registers 9.9 ps from
+                                                                               their mean. The lead of 35.6 ps overall,
+                                                                               20.8 ps at the least and the ``bm``
+                                                                               registers (3.8 ps) passed
+Clock across the           the same SDC copy whose ``core_clk`` has no source  FAIL: no tile or top register, 24 banks
+hierarchy                                                                      without an arrival, both links empty
+Clock across the           the same tile SPEF copy                             FAIL: 12 loaded drivers without parasitics
+hierarchy
+=========================  ==================================================  ============================================
+
+Rows for Results
+----------------
+
+The figures rest on the final layout of route_top_04 and route_tile_01 and on
+the typical-only bank view, so they are estimates.
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Flat timing                 pass in ``func`` (setup +10.0 ps at SS, hold +7.1 ps
+                            at FF). FAIL in ``shift`` and ``capture``: hold
+                            -18.8 ps at FF on scan inputs between the sequencer
+                            and the APB registers, and removal -40.0 ps at SS at
+                            the reset synchronizers
+Clock across the hierarchy  FAIL: bank lead 35.6 ps at SS (20.8 to 51.5 ps by
+                            bank) and 24.9 ps at FF. Insertion 470.9 ps at SS,
+                            link registers within 9.9 ps (SS) and 10.3 ps (FF)
+==========================  ====================================================

@@ -1,0 +1,33 @@
+# SCAN SHIFT
+# A pseudo-random pattern through every chain of the last netlists of the
+# flow. The top runs with the tile netlist in each of its twelve tiles.
+SCAN_TILE_NETLIST ?= $(BUILD)/dpc_tile/layout/dpc_tile.v
+SCAN_TOP_NETLIST ?= $(BUILD)/dpc_top/layout/dpc_top.v
+SCAN_TILE_REPORT ?= $(BUILD)/dpc_tile/layout/reports/scan_chains.txt
+SCAN_TOP_REPORT ?= $(BUILD)/dpc_top/layout/reports/scan_chains.txt
+SCAN_OUT ?= $(BUILD)/scan
+SCAN_TIMEOUT ?= 300
+SCAN_TILE_CHAINS := 16
+SCAN_TOP_CHAINS := 4
+SCAN_TILES := 12
+SCAN_KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+.PHONY: check-scan check-scan-tile check-scan-top
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile: $(SCAN_TILE_NETLIST) $(SCAN_TILE_REPORT)
+	tclsh scripts/check_scan_shift.tcl -level dpc_tile -sim '$(SCAN_SIM)' -top dpc_tile_scan_tb \
+	  -kit_models '$(SCAN_KIT_MODELS)' -netlists '$(SCAN_TILE_NETLIST)' \
+	  -harness 'tests/scan/scan_shift_check.sv tests/scan/dpc_tile_scan_tb.sv' \
+	  -report $(SCAN_TILE_REPORT) -chains $(SCAN_TILE_CHAINS) \
+	  -timeout $(SCAN_TIMEOUT) -out $(SCAN_OUT)/dpc_tile
+
+check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_REPORT) $(SCAN_TILE_REPORT)
+	tclsh scripts/check_scan_shift.tcl -level dpc_top -sim '$(SCAN_SIM)' -top dpc_top_scan_tb \
+	  -kit_models '$(SCAN_KIT_MODELS)' -models models/fakeregfile_128x64.v \
+	  -netlists '$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)' \
+	  -harness 'tests/scan/scan_shift_check.sv tests/scan/dpc_top_scan_tb.sv' \
+	  -report $(SCAN_TOP_REPORT) -chains $(SCAN_TOP_CHAINS) \
+	  -tile_report $(SCAN_TILE_REPORT) -tile_chains $(SCAN_TILE_CHAINS) -tiles $(SCAN_TILES) \
+	  -timeout $(SCAN_TIMEOUT) -out $(SCAN_OUT)/dpc_top
