@@ -17,6 +17,7 @@ module dpc_bank (
 );
 
   logic        bank_clk;
+  logic        ram_clk;
   logic        ram_read;
   logic [6:0]  ram_read_addr;
   logic        ram_write;
@@ -31,6 +32,15 @@ module dpc_bank (
     .enable      (enable),
     .test_enable (scan_mode),
     .gated_clk   (bank_clk)
+  );
+
+  // The macro has a gate of its own, so that layout can take its clock from
+  // higher up the tree than the registers' and run it ahead of them.
+  dpc_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_mode),
+    .gated_clk   (ram_clk)
   );
 
   // ADDRESS STAGE
@@ -66,8 +76,8 @@ module dpc_bank (
 
   // MACRO
   fakeregfile_128x64 u_ram (
-    .rclk      (bank_clk),
-    .wclk      (bank_clk),
+    .rclk      (ram_clk),
+    .wclk      (ram_clk),
     .ren_in    (ram_read),
     .wen_in    (ram_write),
     .raddr_in  (ram_read_addr),
