@@ -36,10 +36,12 @@ set_output_delay {*}$core_edge -min 0 $scan_outputs
 
 # FUNCTIONAL PORTS AND RESETS
 # The tester drives every other port, the resets included, on the test clock. apb_clk reaches
-# nothing past the clock mux in scan_mode, so it is timed as one of these inputs.
+# nothing past the clock mux in scan_mode, so it is timed as one of these inputs. The 2 ns
+# budgets leave 1 ns for the core reset's combinational gating of bm_ready, dose_valid and
+# apb_pready.
 set test_inputs [get_ports {apb_clk core_rst_n apb_rst_n bm_valid bm_data[*] dose_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set test_outputs [get_ports {bm_ready dose_valid dose_data[*] apb_prdata[*] apb_pready apb_pslverr irq}]
-set_input_delay {*}$core_edge -max 2500 $test_inputs
+set_input_delay {*}$core_edge -max 2000 $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs
-set_output_delay {*}$core_edge -max 2500 $test_outputs
+set_output_delay {*}$core_edge -max 2000 $test_outputs
 set_output_delay {*}$core_edge -min 0 $test_outputs

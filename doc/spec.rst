@@ -568,6 +568,7 @@ bm_*            300 ps                 rasterizer adjacent
 dose_*          340 ps                 formatter across the die
 apb_*, irq      5 ns                   apb_clk
 scan_*          2.5 ns (shift)         half the 5 ns shift period
+others (test)   2 ns                   shift and capture, on core_clk
 ==============  =====================  ======================================
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
@@ -575,7 +576,8 @@ Every minimum delay is 0. In ``func`` the chains are idle (scan_en and
 scan_mode are held at 0 by case analysis), and the scan data ports get a
 budget of 100 ps so that no path ends unconstrained. In ``shift`` and
 ``capture`` every other port, the resets included, is timed on ``core_clk``
-at 2.5 ns.
+at 2 ns, which leaves 1 ns of the 5 ns period for the core reset's
+combinational path to ``bm_ready``, ``dose_valid`` and ``apb_pready``.
 
 Tile ports
 ~~~~~~~~~~

@@ -70,6 +70,11 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+[[allow]]
+what = "unread_input"
+names = ["halo_hi[15]", "halo_hi[31]", "halo_lo[15]", "halo_lo[31]"]
+reason = "the target bits of the two halo pixels in each halo word; halo pixels are updated and filtered but never written here, and only a written pixel's residue needs its target bit"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -45,10 +45,18 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 [[timing.port]]
-name = ["*"]
+name = ["scan_*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# The other ports leave 1 ns of the 5 ns test period for the core reset's
+# combinational gating of the handshake outputs.
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["*"]
@@ -94,6 +102,11 @@ reason = "START request and completion acknowledge levels, each into a dpc_sync 
 scheme = "qualified"
 from = ["u_apb.kernel_k0*", "u_apb.kernel_k1*", "u_apb.kernel_k2*", "u_apb.gain*", "u_apb.level*", "u_apb.passes*", "u_apb.bands*"]
 reason = "configuration is written only while BUSY is 0 and sampled once by the sequencer when the synchronized START request is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so the byte address bits are not decoded, and no register is wider than 24 bits"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
