@@ -21,6 +21,7 @@ close $copy
 # ROUTED PARASITICS
 # Each corner is written in a session of its own, because a session with
 # several corners gives every view the slow clock-to-output.
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view.spef

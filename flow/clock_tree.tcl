@@ -4,18 +4,15 @@ source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
-# BANK CLOCK PINS OFF THE TREE
-# The builder would put the banks on a macro tree of their own, balanced
-# against the registers. Their pins wait off the net and go back onto their
-# gate's output once the tree stands.
-set detached {}
+# BANK GATES OFF THE TREE
+# Each bank macro has a clock gate of its own. The gate's clock pin waits off
+# the net while the tree is built, so that the builder does not balance the
+# macros against the registers.
+set early_gates {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  foreach iterm [$inst getITerms] {
-    if {"$master/[[$iterm getMTerm] getName]" in $early_clock_pins} {
-      lappend detached $iterm [$iterm getNet]
-      $iterm disconnect
-    }
+  if {[string match $early_gate_pattern [string map {\\ {}} [$inst getName]]]} {
+    [$inst findITerm CLK] disconnect
+    lappend early_gates $inst
   }
 }
 
@@ -26,7 +23,8 @@ clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones
 
 # SMALL GATED CLOCKS
 # The builder may leave a gate of ten registers or fewer driving its sinks
-# straight, which the clock checks take for a missing tree.
+# straight, which the clock checks take for a missing tree. A bank gate's
+# buffer drives the macro's two 25 fF clock pins, so it is a strong one.
 set buffer_count 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -38,35 +36,19 @@ foreach inst [$block getInsts] {
     }
   }
   if {$direct && [llength [$gated getITerms]] > 1} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$gated getName] \
+    set cell [expr {$inst in $early_gates ? $bank_clock_buffer : "BUFx4_ASAP7_75t_R"}]
+    insert_buffer -buffer_cell $cell -net [$gated getName] \
       -buffer_name clock_gate_buffer_$buffer_count -net_name clock_gate_net_$buffer_count
     incr buffer_count
   }
 }
 
-# EARLY BANK GATES
-# A bank gate moves up the tree by $bank_gate_levels buffers, so that its bank
-# sees the clock ahead of the registers. Buffers then go in between the gate
-# and its registers until these are back at the mean of all registers.
-proc gate_registers {gate} {
-  set registers {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend registers [get_pins [$inst getName]/CLK]
-      }
-    }
-  }
-  return $registers
-}
-
+# EARLY BANK CLOCKS
+# A bank gate takes its clock from the tree buffer within $bank_tap_reach um
+# whose arrival comes nearest to $bank_lead_min to $bank_lead_max ps before
+# the registers' mean. Only buffers of the ungated tree above its bank's
+# register gate qualify, so the macro keeps its own gate alone. A gate that
+# still lands too early gets delay buffers after it.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -75,31 +57,106 @@ proc mean_arrival {pins} {
   return [expr {$total / max([llength $pins], 1)}]
 }
 
-set bank_gates {}
-set gate_of {}
-foreach {iterm net} $detached {
-  set gate [[$net getFirstOutput] getInst]
-  dict set gate_of $iterm $gate
-  if {$gate ni $bank_gates} {
-    lappend bank_gates $gate
+proc macro_arrival {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "bank gate [$gate getName] clocks no macro"
+  }
+  return [mean_arrival $pins]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Tree buffers below the last gate or port above a net, by a walk down that
+# passes buffers only.
+proc tree_buffers {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [mean_arrival [get_pins -hierarchical *_DFF*/CLK]]
+set latest [expr {$register_mean - $bank_lead_min}]
+set earliest [expr {$register_mean - $bank_lead_max}]
+set target [expr {($latest + $earliest) / 2}]
+set dbu [$block getDefUnits]
+foreach gate $early_gates {
+  set twin [$block findInst [string map {u_macro_gate u_clock_gate} [$gate getName]]]
+  [$gate findITerm CLK] connect [[$twin findITerm CLK] getNet]
+}
+estimate_parasitics -placement
+set gate_moves 0
+foreach gate $early_gates {
+  set clock_pin [$gate findITerm CLK]
+  set start [$clock_pin getNet]
+  set gate_delay [expr {[macro_arrival $gate] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+  lassign [$gate getLocation] gate_x gate_y
+  set candidates {}
+  foreach buffer [tree_buffers $start] {
+    lassign [$buffer getLocation] x y
+    if {hypot($x - $gate_x, $y - $gate_y) > $bank_tap_reach * $dbu} continue
+    set arrival [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] + $gate_delay}]
+    lappend candidates [list [expr {abs($arrival - $target)}] [[$buffer findITerm Y] getNet]]
+  }
+
+  # The nearest few by that estimate are tried in turn, each timed.
+  set best $start
+  set best_error [expr {abs([macro_arrival $gate] - $target)}]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $candidate 1]
+    estimate_parasitics -placement
+    set arrival [macro_arrival $gate]
+    if {abs($arrival - $target) < $best_error} {
+      set best [lindex $candidate 1]
+      set best_error [expr {abs($arrival - $target)}]
+    }
+    if {$arrival >= $earliest && $arrival <= $latest} break
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  if {$best ne $start} {
+    incr gate_moves
   }
 }
 estimate_parasitics -placement
-set register_mean [mean_arrival [get_pins -hierarchical *_DFF*/CLK]]
 set delay_count 0
-foreach gate $bank_gates {
-  set clock_pin [$gate findITerm CLK]
-  set source [$clock_pin getNet]
-  for {set level 0} {$level < $bank_gate_levels} {incr level} {
-    set driver [[$source getFirstOutput] getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} break
-    set source [[$driver findITerm A] getNet]
-  }
-  $clock_pin disconnect
-  $clock_pin connect $source
-  set registers [gate_registers $gate]
-  estimate_parasitics -placement
-  while {[mean_arrival $registers] < $register_mean - $bank_delay_tolerance} {
+foreach gate $early_gates {
+  for {set added 0} {$added < 4 && [macro_arrival $gate] < $earliest} {incr added} {
     insert_buffer -buffer_cell $bank_delay_buffer -net [[[$gate findITerm GCLK] getNet] getName] \
       -buffer_name bank_delay_buffer_$delay_count -net_name bank_delay_$delay_count
     incr delay_count
@@ -107,36 +164,12 @@ foreach gate $bank_gates {
   }
 }
 
-# BANK CLOCK PINS BACK
-# Each bank's two clock pins hang on a buffer of their own at the gate's
-# output, so the gate keeps the load that the tree was built with. The bank
-# then sees the clock a buffer after the gate, ahead of the gate's registers.
-set banks {}
-foreach {iterm net} $detached {
-  $iterm connect [[[dict get $gate_of $iterm] findITerm GCLK] getNet]
-  dict lappend banks [[$iterm getInst] getName] $iterm
-}
-set bank_count 0
-set dbu [$block getDefUnits]
-dict for {name iterms} $banks {
-  set pins {}
-  foreach iterm $iterms {
-    lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
-  }
-  lassign [[lindex $iterms 0] getAvgXY] located x y
-  insert_buffer -buffer_cell $bank_clock_buffer -load_pins $pins \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name bank_clock_buffer_$bank_count -net_name bank_clock_$bank_count
-  incr bank_count
-}
-
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays now count from the mean arrival at the registers.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 
 # TIMING REPAIR
 # Sizing and buffering go first. Swaps to SLVT then take what is left, cell
@@ -146,6 +179,7 @@ repair_timing -setup
 unset_dont_use [get_lib_cells $fast_vt_cells]
 repair_timing -setup -sequence {vt_swap}
 set_dont_use $dont_use
+repair_design -slew_margin $slew_margin -case_ports
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -155,13 +189,13 @@ estimate_parasitics -placement
 report_cts -out_file $reports/cts.txt
 set report [open $reports/cts_timing.txt w]
 puts $report "gate buffers added $buffer_count"
-puts $report "bank clock pins reattached [expr {[llength $detached] / 2}]"
+puts $report "bank gates [llength $early_gates], $gate_moves moved up the tree"
+puts $report [format "register mean arrival before repair %.1f ps, bank target %.1f to %.1f ps" $register_mean $earliest $latest]
 puts $report "bank delay buffers $delay_count"
 puts $report [vt_share]
 puts $report [format "register mean arrival %.1f ps" [mean_arrival [get_pins -hierarchical *_DFF*/CLK]]]
-if {[llength $detached]} {
-  set bank_pins [lmap {iterm net} $detached {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  puts $report [format "bank clock mean arrival %.1f ps" [mean_arrival $bank_pins]]
+foreach gate $early_gates {
+  puts $report [format "bank clock %s %.1f ps" [$gate getName] [macro_arrival $gate]]
 }
 close $report
 report_clock_latency -digits 1 >> $reports/cts_timing.txt

@@ -45,15 +45,19 @@ set image_options {}
 # PLACEMENT
 set place_density 0.76
 set scan_fanout 24
+set port_buffer BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
 set clock_max_skew 25            ;# ps, leaves room under the 30 ps port register spread
 set clock_layers M4-M6
-set early_clock_pins {}
+set early_gate_pattern {}
+set bank_lead_min 0
+set bank_lead_max 0
 set bank_clock_buffer {}
-set bank_gate_levels 0
 set bank_delay_buffer {}
-set bank_delay_tolerance 0
+set bank_tap_reach 0
+set slew_margin 15             ;# percent, for the extracted wires and vias
+set test_modes {shift}
 set hold_margin 8                ;# ps, hold inside the tile reads worse in flat timing
 set fast_vt_cells *_ASAP7_75t_SL   ;# SLVT, for timing repair after the tree only
 

@@ -47,17 +47,21 @@ set image_options {{{Heat Maps/Placement Density} true}}
 # PLACEMENT
 set place_density 0.70
 set scan_fanout 24
+set port_buffer BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
-# The banks' clock pins stay off the tree while it is built and then go back
-# onto their gates, ahead of the registers behind the same gate.
+# The bank macros' own gates stay off the tree while it is built, and then
+# take the clock from higher up, ahead of the registers.
 set clock_max_skew 25            ;# ps
 set clock_layers M4-M7
-set early_clock_pins {fakeregfile_128x64/rclk fakeregfile_128x64/wclk}
-set bank_clock_buffer BUFx12f_ASAP7_75t_R
-set bank_gate_levels 2
-set bank_delay_buffer BUFx4_ASAP7_75t_R
-set bank_delay_tolerance 10      ;# ps
+set early_gate_pattern {*.u_macro_gate.u_icg}
+set bank_lead_min 80             ;# ps ahead of the top's register mean
+set bank_lead_max 100            ;# ps; the tile registers run about 20 ps earlier
+set bank_clock_buffer BUFx16f_ASAP7_75t_R
+set bank_delay_buffer BUFx2_ASAP7_75t_R
+set bank_tap_reach 40            ;# um from a bank gate to the tree buffer that clocks it
+set slew_margin 15             ;# percent, for the extracted wires and vias
+set test_modes {shift capture}
 set hold_margin 5                ;# ps
 set fast_vt_cells *_ASAP7_75t_SL   ;# SLVT, for timing repair after the tree only
 

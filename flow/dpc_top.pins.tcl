@@ -26,14 +26,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # TILE CHAINS
-# Chain 16s + c is chain c of tile s, on the edge behind the tile.
+# Chain 16s + c is chain c of tile s. Its pins stand on the edge behind the
+# tile, over the channel east of it (west of it for the last column), so that
+# the wire from a pin reaches rows at once and not across the tile.
+set last_x [tcl::mathfunc::max {*}[dict values $tile_x]]
 dict for {strip x} $tile_x {
   set names {}
   for {set chain 0} {$chain < 16} {incr chain} {
     lappend names "scan_tile_in\[[expr {16 * $strip + $chain}]\]" "scan_tile_out\[[expr {16 * $strip + $chain}]\]"
   }
   set edge [expr {$strip % 2 == 0 ? "top" : "bottom"}]
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $x [expr {$x + $tile_width}]]
+  set channel_west [expr {$x < $last_x ? $x + $tile_width : $x - ($pitch - $tile_width)}]
+  set_io_pin_constraint -pin_names $names \
+    -region [format "%s:%.3f-%.3f" $edge $channel_west [expr {$channel_west + $pitch - $tile_width}]]
 }
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

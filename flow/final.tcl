@@ -1,4 +1,4 @@
-set stage_input 10_route
+set stage_input 10_eco
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
@@ -18,6 +18,7 @@ write_def $results/$::env(DESIGN_NAME).def
 write_verilog $results/$::env(DESIGN_NAME).v
 
 # EXTRACTED TIMING
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/$::env(DESIGN_NAME).spef

@@ -63,7 +63,9 @@ $$(eval $$(call content_stamp,$(1)_9_groute,$(FLOW_DIR)/global_route.tcl $$($(1)
   $$($(1)_BLOCK_FAST_LIBS) $$($(1)_SETTINGS),$(PNR)))
 $$(eval $$(call content_stamp,$(1)_10_route,$(FLOW_DIR)/detail_route.tcl $$($(1)_DIR)/9_groute.odb \
   $$($(1)_BLOCK_FAST_LIBS) $$($(1)_SETTINGS),$(PNR)))
-$$(eval $$(call content_stamp,$(1)_11_final,$(FLOW_DIR)/final.tcl $$($(1)_DIR)/10_route.odb \
+$$(eval $$(call content_stamp,$(1)_10_eco,$(FLOW_DIR)/route_eco.tcl $$($(1)_DIR)/10_route.odb \
+  $$($(1)_BLOCK_FAST_LIBS) $$($(1)_SETTINGS),$(PNR)))
+$$(eval $$(call content_stamp,$(1)_11_final,$(FLOW_DIR)/final.tcl $$($(1)_DIR)/10_eco.odb \
   $$($(1)_BLOCK_FAST_LIBS) $$($(1)_SETTINGS),$(PNR)))
 
 $(STAMPS)/$(1)_1_floorplan.md5: $$($(1)_NETLIST) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS)
@@ -76,7 +78,8 @@ $(STAMPS)/$(1)_7_place.md5: $$($(1)_DIR)/6_stitch.odb
 $(STAMPS)/$(1)_8_cts.md5: $$($(1)_DIR)/7_place.odb $$($(1)_BLOCK_FAST_LIBS)
 $(STAMPS)/$(1)_9_groute.md5: $$($(1)_DIR)/8_cts.odb $$($(1)_BLOCK_FAST_LIBS)
 $(STAMPS)/$(1)_10_route.md5: $$($(1)_DIR)/9_groute.odb $$($(1)_BLOCK_FAST_LIBS)
-$(STAMPS)/$(1)_11_final.md5: $$($(1)_DIR)/10_route.odb $$($(1)_BLOCK_FAST_LIBS)
+$(STAMPS)/$(1)_10_eco.md5: $$($(1)_DIR)/10_route.odb $$($(1)_BLOCK_FAST_LIBS)
+$(STAMPS)/$(1)_11_final.md5: $$($(1)_DIR)/10_eco.odb $$($(1)_BLOCK_FAST_LIBS)
 
 $$($(1)_DIR)/1_floorplan.odb: $(STAMPS)/$(1)_1_floorplan.md5
 	$$($(1)_RUN) $(FLOW_DIR)/floorplan.tcl
@@ -108,7 +111,10 @@ $$($(1)_DIR)/9_groute.odb: $(STAMPS)/$(1)_9_groute.md5
 $$($(1)_DIR)/10_route.odb: $(STAMPS)/$(1)_10_route.md5
 	$$($(1)_RUN) $(FLOW_DIR)/detail_route.tcl
 
-$$($(1)_DIR)/11_final.odb $$($(1)_DIR)/$(1).def &: $(STAMPS)/$(1)_11_final.md5
+$$($(1)_DIR)/10_eco.odb: $(STAMPS)/$(1)_10_eco.md5
+	$$($(1)_RUN) $(FLOW_DIR)/route_eco.tcl
+
+$$($(1)_DIR)/11_final.odb $$($(1)_DIR)/$(1).def $$($(1)_DIR)/$(1).v $$($(1)_DIR)/$(1).spef &: $(STAMPS)/$(1)_11_final.md5
 	$$($(1)_RUN) $(FLOW_DIR)/final.tcl
 
 # GDS
@@ -129,7 +135,7 @@ $$($(1)_GDS): $$($(1)_DIR)/$(1).def $$($(1)_LYT) $$($(1)_BLOCK_GDS)
 	  > $$($(1)_DIR)/logs/gds.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/gds.log; exit 1; }
 
 $(1)_place: $$($(1)_DIR)/7_place.odb
-$(1)_route: $$($(1)_DIR)/10_route.odb
+$(1)_route: $$($(1)_DIR)/10_eco.odb
 $(1)_final: $$($(1)_DIR)/11_final.odb
 $(1)_gds: $$($(1)_GDS)
 
@@ -179,11 +185,23 @@ check_floorplan: dpc_tile_check_floorplan dpc_tile_check_slices dpc_top_check_fl
 images: doc/img/dpc_tile.png doc/img/dpc_top.png
 
 # FLOW IN CI
-# Both levels at full size through detailed routing. The check fails on an
-# unrouted net, a router violation or negative slack that signoff/pending
-# does not list.
+# Both levels at full size through detailed routing and the ECO. The check
+# fails on an illegal macro, an unconnected supply, an unrouted net, a router
+# violation, a constraint that matches nothing, an unconstrained endpoint, or
+# negative slack that signoff/pending does not list. Each test mode is timed
+# in a session of its own.
+dpc_tile_TEST_MODES := shift
+dpc_top_TEST_MODES := shift capture
+
+route_check_mode = env $($(1)_ENV) CHECK_MODE=$(2) SDC_FILE=constraints/$(1).$(2).sdc \
+  $(PNR) -log $($(1)_DIR)/logs/route_check_$(2).log $(FLOW_DIR)/route_check.tcl || failed=1;
+
 ci-flow: dpc_tile_route dpc_top_route
-	env $(dpc_tile_ENV) $(PNR) -log $(dpc_tile_DIR)/logs/route_check.log $(FLOW_DIR)/route_check.tcl
-	env $(dpc_top_ENV) $(PNR) -log $(dpc_top_DIR)/logs/route_check.log $(FLOW_DIR)/route_check.tcl
+	@failed=0; \
+	env $(dpc_tile_ENV) $(PNR) -log $(dpc_tile_DIR)/logs/route_check.log $(FLOW_DIR)/route_check.tcl || failed=1; \
+	$(foreach mode,$(dpc_tile_TEST_MODES),$(call route_check_mode,dpc_tile,$(mode))) \
+	env $(dpc_top_ENV) $(PNR) -log $(dpc_top_DIR)/logs/route_check.log $(FLOW_DIR)/route_check.tcl || failed=1; \
+	$(foreach mode,$(dpc_top_TEST_MODES),$(call route_check_mode,dpc_top,$(mode))) \
+	exit $$failed
 
 .PHONY: place route gds views check_floorplan images dpc_tile_check_slices ci-flow

@@ -35,14 +35,14 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # TIMING REPAIR ON THE ROUTES
 estimate_parasitics -global_routing
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -case_ports
 repair_timing -setup
 unset_dont_use [get_lib_cells $fast_vt_cells]
 repair_timing -setup -sequence {vt_swap}
 set_dont_use $dont_use
+repair_design -slew_margin $slew_margin -case_ports
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt

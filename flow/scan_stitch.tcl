@@ -79,9 +79,41 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set start $end
 }
 
+# UNLOADED TIE LOGIC
+# A net without loads goes, with its driver if that is a buffer or a tie
+# cell, and so on back along the driver's inputs.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne "NULL"} {
+    if {![string match {[BT][UI][FE]*} [[$driver getMaster] getName]]} {
+      return
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unloaded $input
+  }
+}
+
 # CONNECTIONS
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set buffer [$db findMaster BUFx4_ASAP7_75t_R]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set names [lindex $chains $chain]
   set port [$block findBTerm "$scan_in\[$chain\]"]
@@ -100,23 +132,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # The RTL ties the scan outputs low. The port leaves its tie net, and a
-  # buffer near the last flop drives it.
+  # The RTL ties the scan outputs low, through a port buffer from synthesis.
+  # The port leaves that net, whose buffer and tie cell go once they drive
+  # nothing, and a buffer at the port drives it. The wire from the last flop
+  # is then the buffer's input, which repair can buffer.
   set port [$block findBTerm "$scan_out\[$chain\]"]
   set tie_net [$port getNet]
   if {$tie_net ne "NULL"} {
     $port disconnect
-    if {[llength [$tie_net getBTerms]] == 0} {
-      foreach iterm [$tie_net getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
-        }
-      }
-      if {[llength [$tie_net getITerms]] == 0} {
-        odb::dbNet_destroy $tie_net
-      }
-    }
+    remove_unloaded $tie_net
   }
   set out_net [odb::dbNet_create $block [$port getName]]
   if {$out_net eq "NULL"} {
@@ -126,8 +150,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
   [$driver findITerm A] connect $previous
   [$driver findITerm Y] connect $out_net
-  set location [[lindex $names end] getLocation]
-  $driver setLocation [lindex $location 0] [lindex $location 1]
+  lassign [$port getFirstPinLocation] located x y
+  $driver setLocation $x $y
   $driver setPlacementStatus PLACED
   puts $report [format "chain %2d %5d flops first %s last %s" $chain [llength $names] \
     [[lindex $names 0] getName] [[lindex $names end] getName]]

@@ -1,0 +1,51 @@
+set stage_input 10_route
+set timing_corners {slow fast}
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS_DIR)
+
+# SCAN ENABLE
+# The functional case analysis holds scan_en constant, so the timer gives
+# its nets no slew and repair leaves them overloaded, though they switch in
+# shift mode. Here scan_en is left free and its paths false, for this stage
+# alone, so that electrical repair sees every scan enable net.
+unset_case_analysis [get_ports $scan_enable]
+set_false_path -from [get_ports $scan_enable]
+
+# ECO ON EXTRACTED TIMING
+# Each round repairs slew, setup and hold on extracted parasitics and routes
+# the changed nets again.
+# Sign-off's extraction reads slew about 12% above this one's, so repair keeps
+# a wider margin here than before routing.
+set eco_hold_margin 3            ;# ps
+set eco_setup_margin 3           ;# ps
+set eco_slew_margin 25           ;# percent
+set_via_resistance
+define_process_corner -ext_model_index 0 X
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+repair_routed_timing -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -design_args [list -slew_margin $eco_slew_margin] \
+  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+
+# CHECKS
+detailed_route -check_only -output_drc $reports/eco_drc_check.rpt
+set report [open $reports/eco_drc_check.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+set report [open $reports/eco_checks.txt w]
+puts $report "router violations $violations"
+puts $report [vt_share]
+close $report
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_check_types -max_slew -max_capacitance -violators >> $reports/eco_checks.txt
+foreach scene $timing_corners {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -scenes $scene -format end -group_path_count 3 -digits 1 >> $reports/eco_checks.txt
+  }
+}
+report_design_area
+
+write_db $results/10_eco.odb
+write_def $results/10_eco.def
