@@ -1,0 +1,16 @@
+name,figure,value
+dpc_tile,bench_band_cycles,1536
+dpc_tile,bench_steady_end_ns,3592.88
+dpc_tile,bench_steady_start_ns,2548.4
+dpc_tile,cell_area_um2,4750
+dpc_tile,core_area_um2,6268.42
+dpc_tile,die_area_um2,6619.98
+dpc_tile,excepted_endpoints,0
+dpc_tile,exceptions,4
+dpc_tile,hold_slack_ns,0.008165
+dpc_tile,period_ns,0.68
+dpc_tile,power_mw,13.8887
+dpc_tile,setup_slack_ns,0.016232
+dpc_tile,synth_cells,27982
+dpc_tile,timed_endpoints,17768
+dpc_tile,wire_length_um,163056
