@@ -13,6 +13,7 @@ foreach clock [all_clocks] {
   }
 }
 set port_buffer_count 0
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
@@ -30,11 +31,15 @@ foreach bterm [$block getBTerms] {
       incr others
     }
   }
+  lassign [$bterm getFirstPinLocation] located x y
   if {[llength $buffers] && !$others} {
     set_dont_touch $buffers
+    lappend port_buffers {*}$buffers
+    if {$port_buffer_status eq "FIRM" && [llength $buffers] == 1 && [llength $iterms] <= 2} {
+      [$block findInst [lindex $buffers 0]] setLocation $x $y
+    }
     continue
   }
-  lassign [$bterm getFirstPinLocation] located x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   if {$input} {
     set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
@@ -44,6 +49,7 @@ foreach bterm [$block getBTerms] {
       -location $location -buffer_name port_buffer_$port_buffer_count -net_name port_net_$port_buffer_count]
   }
   set_dont_touch [get_full_name $buffer]
+  lappend port_buffers [get_full_name $buffer]
   incr port_buffer_count
 }
 puts "port buffers added $port_buffer_count"
@@ -55,8 +61,15 @@ estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
+# Where $port_buffer_status is FIRM, a port's own buffer from synthesis has
+# moved to its pin like the new ones, and all stay where they are legalized
+# now, whatever later stages move. Global placement had drawn them to their
+# loads, which left the external driver a long wire.
 detailed_placement
 optimize_mirroring
+foreach name $port_buffers {
+  [$block findInst $name] setPlacementStatus $port_buffer_status
+}
 
 # SETUP REPAIR
 estimate_parasitics -placement

@@ -46,6 +46,7 @@ set image_options {}
 set place_density 0.76
 set scan_fanout 24
 set port_buffer BUFx4_ASAP7_75t_R
+set port_buffer_status PLACED
 
 # CLOCK TREE
 set clock_max_skew 25            ;# ps, leaves room under the 30 ps port register spread
@@ -56,6 +57,7 @@ set bank_lead_max 0
 set bank_clock_buffer {}
 set bank_delay_buffer {}
 set bank_tap_reach 0
+set eco_all_gains 0
 set slew_margin 15             ;# percent, for the extracted wires and vias
 set test_modes {shift}
 set hold_margin 8                ;# ps, hold inside the tile reads worse in flat timing

@@ -48,6 +48,7 @@ set image_options {{{Heat Maps/Placement Density} true}}
 set place_density 0.70
 set scan_fanout 24
 set port_buffer BUFx4_ASAP7_75t_R
+set port_buffer_status FIRM     ;# tile chain pins share crowded channels
 
 # CLOCK TREE
 # The bank macros' own gates stay off the tree while it is built, and then
@@ -55,11 +56,12 @@ set port_buffer BUFx4_ASAP7_75t_R
 set clock_max_skew 25            ;# ps
 set clock_layers M4-M7
 set early_gate_pattern {*.u_macro_gate.u_icg}
-set bank_lead_min 80             ;# ps ahead of the top's register mean
-set bank_lead_max 100            ;# ps; the tile registers run about 20 ps earlier
+set bank_lead_min 75             ;# ps ahead of the top's register mean
+set bank_lead_max 95             ;# ps
 set bank_clock_buffer BUFx16f_ASAP7_75t_R
 set bank_delay_buffer BUFx2_ASAP7_75t_R
-set bank_tap_reach 40            ;# um from a bank gate to the tree buffer that clocks it
+set bank_tap_reach 80            ;# um from a bank gate to the tree buffer that clocks it
+set eco_all_gains 1             ;# the top closed within a picosecond of sign-off
 set slew_margin 15             ;# percent, for the extracted wires and vias
 set test_modes {shift capture}
 set hold_margin 5                ;# ps

@@ -26,19 +26,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # TILE CHAINS
-# Chain 16s + c is chain c of tile s. Its pins stand on the edge behind the
-# tile, over the channel east of it (west of it for the last column), so that
-# the wire from a pin reaches rows at once and not across the tile.
-set last_x [tcl::mathfunc::max {*}[dict values $tile_x]]
+# Chain 16s + c is chain c of tile s. The pins stand on the west edge for the
+# western three columns of tiles and on the east edge for the others, within
+# the spine, because the channels between tiles hold no rows. A pin behind a
+# tile left the external driver a wire of 100 um to the first cell.
+set middle [expr {$die_width / 2}]
+set west_names {}
+set east_names {}
 dict for {strip x} $tile_x {
-  set names {}
   for {set chain 0} {$chain < 16} {incr chain} {
-    lappend names "scan_tile_in\[[expr {16 * $strip + $chain}]\]" "scan_tile_out\[[expr {16 * $strip + $chain}]\]"
+    set pair [list "scan_tile_in\[[expr {16 * $strip + $chain}]\]" "scan_tile_out\[[expr {16 * $strip + $chain}]\]"]
+    if {$x + $tile_width / 2 < $middle} {
+      lappend west_names {*}$pair
+    } else {
+      lappend east_names {*}$pair
+    }
   }
-  set edge [expr {$strip % 2 == 0 ? "top" : "bottom"}]
-  set channel_west [expr {$x < $last_x ? $x + $tile_width : $x - ($pitch - $tile_width)}]
-  set_io_pin_constraint -pin_names $names \
-    -region [format "%s:%.3f-%.3f" $edge $channel_west [expr {$channel_west + $pitch - $tile_width}]]
 }
+set_io_pin_constraint -pin_names $west_names -region [format "left:%.3f-%.3f" $spine_bottom $spine_top]
+set_io_pin_constraint -pin_names $east_names -region [format "right:%.3f-%.3f" $spine_bottom $spine_top]
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

@@ -21,13 +21,28 @@ set_false_path -from [get_ports $scan_enable]
 set eco_hold_margin 3            ;# ps
 set eco_setup_margin 3           ;# ps
 set eco_slew_margin 25           ;# percent
+# Where $eco_all_gains is set, a round routes for any gain, and a narrow
+# miss at the end gets its late nets shortened and late registers' clocks
+# moved.
+set eco_options {}
+if {$eco_all_gains} {
+  lappend eco_options -all_gains
+}
 set_via_resistance
 define_process_corner -ext_model_index 0 X
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-repair_routed_timing -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+repair_routed_timing -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$eco_options \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -design_args [list -slew_margin $eco_slew_margin] \
   -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+
+# LAST PICOSECONDS
+# Paths still short of the setup margin get faster threshold swaps. The
+# flavours share their layouts, so the routes stand as they are.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+unset_dont_use [get_lib_cells $fast_vt_cells]
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {vt_swap} -match_cell_footprint
+set_dont_use $dont_use
 
 # CHECKS
 detailed_route -check_only -output_drc $reports/eco_drc_check.rpt
