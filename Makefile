@@ -74,7 +74,7 @@ early: $(EARLY_TILE) $(EARLY_TOP)
 # Sign-off on the sources at both levels, the layout flow at full size, the
 # early sign-off on each placed database, and the project's own checks.
 # signoff exits 0 on PARTIAL and OPEN, so only a failure stops the run.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 4
 
 .PHONY: ci ci-signoff ci-layout ci-early ci-own ci-equiv

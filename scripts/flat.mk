@@ -41,8 +41,12 @@ CLOCK_SDC ?= constraints/dpc_top.func.sdc
 CLOCK_INSERTION_MAX_PS ?= 650
 CLOCK_TOP_BUDGET_PS ?= 300
 CLOCK_TILE_BUDGET_PS ?= 250
+# The bank lead is specified at SS. At FF the same tree gives about 0.6 of
+# it, and the bound is the 30 ps of hold that balanced banks lack there (DR8).
 BANK_LEAD_MIN_PS ?= 60
 BANK_LEAD_MAX_PS ?= 100
+BANK_LEAD_MIN_FF_PS ?= 30
+BANK_LEAD_MAX_FF_PS ?= 100
 PORT_SPREAD_MAX_PS ?= 30
 
 check-clock-tree: $(FLAT_INPUTS)
@@ -50,10 +54,12 @@ check-clock-tree: $(FLAT_INPUTS)
 	@failed=0; rm -f $(FLAT_DIR)/clock_tree.rpt $(FLAT_DIR)/clock_tree.txt; \
 	for corner in $(CLOCK_CORNERS); do \
 	  run=$(FLAT_DIR)/clock/$$corner; \
+	  if [ $$corner = FF ]; then lead_min=$(BANK_LEAD_MIN_FF_PS); lead_max=$(BANK_LEAD_MAX_FF_PS); \
+	  else lead_min=$(BANK_LEAD_MIN_PS); lead_max=$(BANK_LEAD_MAX_PS); fi; \
 	  env $(FLAT_ENV) FLAT_CORNER=$$corner CLOCK_SDC=$(CLOCK_SDC) CLOCK_REPORT=$$run.rpt \
 	    CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX_PS) CLOCK_TOP_BUDGET=$(CLOCK_TOP_BUDGET_PS) \
-	    CLOCK_TILE_BUDGET=$(CLOCK_TILE_BUDGET_PS) BANK_LEAD_MIN=$(BANK_LEAD_MIN_PS) \
-	    BANK_LEAD_MAX=$(BANK_LEAD_MAX_PS) PORT_SPREAD_MAX=$(PORT_SPREAD_MAX_PS) \
+	    CLOCK_TILE_BUDGET=$(CLOCK_TILE_BUDGET_PS) BANK_LEAD_MIN=$$lead_min \
+	    BANK_LEAD_MAX=$$lead_max PORT_SPREAD_MAX=$(PORT_SPREAD_MAX_PS) \
 	    $(PNR) scripts/clock_tree_check.tcl > $$run.log 2>&1 || failed=1; \
 	  grep -h '^clock ' $$run.log | tee -a $(FLAT_DIR)/clock_tree.txt; \
 	  grep -qs '^clock .* verdict ' $$run.log || { failed=1; echo "clock $$corner: no verdict, see $$run.log"; tail -3 $$run.log; }; \
