@@ -466,6 +466,7 @@ Mode     scan_mode      scan_en      Clocks
 =======  =============  ===========  =========================================
 func     0              0            core_clk 680 ps, apb_clk 10 ns
 shift    1              1            core_clk 5 ns, APB registers on core_clk
+capture  1              0            core_clk 5 ns, APB registers on core_clk
 =======  =============  ===========  =========================================
 
 In ``scan_mode`` a clock mux wrapper (``dpc_clock_mux``) gives the APB
@@ -496,26 +497,29 @@ the APB block, the sequencer's control state and the top trunk toggle.
 Floorplan
 ---------
 
-The outline is derived from the synthesized cell area and fixed at RTL freeze.
-Until then the floorplan stage derives it again from each netlist, and the
-figures below are those of the current one.
+The outline is derived from the synthesized cell area. It is frozen with
+the RTL at these values:
 
-- Tile: 28,038 cells with 4,352 flops take 4,267 um2 once every flop is
-  counted at the size of its scan twin. At 68% that needs a core of 6,292 um2.
-  We keep a height of 1.4 times the spine edge, which gives a core of
-  66.96 x 93.96 um, and a margin of 1.08 um (four rows) gives an outline of
-  69.12 x 96.12 um. The 402 ports lie in three groups along the spine edge:
-  bank A's words in the west 40%, control and scan in the middle 20%, and
-  bank B's words in the east 40%.
-- Top: the twelve tile outlines (79,725 um2), the 24 banks (6,742 um2) and
-  5,223 um2 of cells after scan need a core of 148,039 um2 at 62%. At 1.5 to
-  1 that is 471.04 x 314.28 um, with a 2.16 um margin to an outline of
-  475.36 x 318.60 um.
-- Six tiles with five channels of at most 9.94 um fill 464.4 um of the core
-  width, which leaves about 3.3 um at each end. The two tile rows take
-  192.2 um of the height, so the spine is 122.0 um high. Each bank stands
-  6 um from its tile's spine edge, with its centre under a quarter of the
-  tile width.
+================  ====================  ============  ============
+Level             Outline (um)          Area (um2)    Core (um)
+================  ====================  ============  ============
+``dpc_tile``      69.066 x 95.850       6,620.0       66.906 x 93.690
+``dpc_top``       474.660 x 318.060     150,970.4     470.340 x 313.740
+================  ====================  ============  ============
+
+- Tile: 27,982 cells with 4,384 flops take 4,255 um2 once every flop is
+  counted at the size of its scan twin. At 68% that needs a core of 6,268 um2.
+  We keep a height of 1.4 times the spine edge, and a margin of 1.08 um (four
+  rows) gives the outline. The 402 ports lie in three groups along the spine
+  edge: bank A's words in the west 40%, control and scan in the middle 20%,
+  and bank B's words in the east 40%.
+- Top: the twelve tile outlines and the 24 banks (86,181 um2) and 5,249 um2
+  of cells after scan need a core of 147,565 um2 at 62%. At 1.5 to 1, with a
+  2.16 um margin, that gives the outline.
+- Six tiles with five channels of 9.88 um fill the core width but about
+  3 um at each end. The two tile rows take 191.7 um of the height, so the
+  spine is 122.0 um high. Each bank stands 6 um from its tile's spine edge,
+  with its centre under a quarter of the tile width.
 - Rows are removed beside the tiles, so the channels carry wires only and
   every top cell is placed in the spine.
 
@@ -532,7 +536,10 @@ figures below are those of the current one.
   streamer at the east end, APB block near the centre of the south edge.
 - Pins: ``bm_*`` west, ``dose_*`` east, ``apb_*``, ``irq``, ``core_clk`` and
   the resets south, ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out``
-  north, and each tile's ``scan_tile_*`` bits on the edge nearest the tile.
+  north. The ``scan_tile_*`` bits of the western three columns stand on the
+  west edge and those of the others on the east edge, within the spine,
+  because the channels hold no rows and a pin behind a tile would leave the
+  tester's driver a 100 um wire.
 - Tile: a rectangle at 68% utilization, every port on the spine edge (south
   in the R0 view), on M3 and M5. Lane slices run inward from the spine edge in
   column order. The slice script places each lane's registers in bit order and
