@@ -234,13 +234,14 @@ tile netlist without its ``endmodule``                FAIL: simulator exit 1 bef
 top run with ``SCAN_TIMEOUT=2``                       FAIL: time-out after 2 s
 ====================================================  ====================================================
 
-Results on the routed netlists, four simulator threads:
+Results on the last netlists of the flow at commit 85ccdf3, four simulator
+threads:
 
 ===========  ======  ===============  ========  =====  ======  ======
 Run          Chains  Flops            Inverted  Edges  Result  Time
 ===========  ======  ===============  ========  =====  ======  ======
-tile         16      274 each         none      580    pass    2 s
-top, own     4       2,564 to 2,565   3 of 4    5,162  pass    8 s
+tile         16      274 each         none      580    pass    1 s
+top, own     4       2,564 to 2,565   3 of 4    5,162  pass    3 s
 top, tiles   192     274 each         none      5,162  pass    same run
 ===========  ======  ===============  ========  =====  ======  ======
 
@@ -337,16 +338,17 @@ but the check could not show it, and only a new layout settles it.
 Results
 ~~~~~~~
 
-Both levels, with the final netlists of the flow, four threads each:
+Both levels, with the last netlists of the flow at commit 85ccdf3 and the
+RTL as frozen, four threads each:
 
 =========  =======  ==========  ========  ===========  =======================
 Level      Job      Verdict     Time (s)  Memory (MB)  Compared
 =========  =======  ==========  ========  ===========  =======================
-dpc_tile   func     equivalent  20.0      893          129 outputs
-dpc_tile   capture  equivalent  19.6      885          129 outputs
-dpc_top    func     equivalent  7.2       745          293 outputs, 6,588 pins
+dpc_tile   func     equivalent  15.9      889          129 outputs
+dpc_tile   capture  equivalent  17.4      857          129 outputs
+dpc_top    func     equivalent  6.5       783          293 outputs, 6,588 pins
                                                        of tiles and macros
-dpc_top    capture  equivalent  8.5       781          293 outputs, 6,588 pins
+dpc_top    capture  equivalent  6.6       759          293 outputs, 6,588 pins
                                                        of tiles and macros
 =========  =======  ==========  ========  ===========  =======================
 
@@ -466,21 +468,44 @@ Clock across the           the same tile SPEF copy                             F
 hierarchy
 =========================  ==================================================  ============================================
 
-Rows for Results
-----------------
+Results on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures rest on the final layout of route_top_04 and route_tile_01 and on
-the typical-only bank view, so they are estimates.
+The figures rest on the last layout of the flow at commit 85ccdf3 and on the
+typical-only bank view, so they are estimates. The run record is
+``flat_timing_02``.
 
 ==========================  ====================================================
 Check                       Result
 ==========================  ====================================================
-Flat timing                 pass in ``func`` (setup +10.0 ps at SS, hold +7.1 ps
-                            at FF). FAIL in ``shift`` and ``capture``: hold
-                            -18.8 ps at FF on scan inputs between the sequencer
-                            and the APB registers, and removal -40.0 ps at SS at
-                            the reset synchronizers
-Clock across the hierarchy  FAIL: bank lead 35.6 ps at SS (20.8 to 51.5 ps by
-                            bank) and 24.9 ps at FF. Insertion 470.9 ps at SS,
-                            link registers within 9.9 ps (SS) and 10.3 ps (FF)
+Flat timing                 FAIL by 1.4 ps in ``func`` at SS, on the core reset
+                            synchronizer to ``dose_valid``, because the flat
+                            session counts port budgets from the mean arrival of
+                            every register, tile registers included. Every other
+                            mode and corner passes: hold +6.6 ps at FF, removal
+                            +38.2 ps in the test modes
+Clock across the hierarchy  FAIL at SS: the bank lead is 91.0 ps on average
+                            and 75.2 to 112.3 ps by bank, and the ``bm_*``
+                            registers spread 32.4 ps about their mean. Insertion
+                            is 554.3 ps at SS. FF passes
 ==========================  ====================================================
+
+Route check
+-----------
+
+``flow/route_check.tcl`` runs at the end of the layout flow in CI
+(``make ci-flow``), once for the functional mode and once for each test mode
+with that mode's constraints. It fails on an unrouted net, a router
+violation, a macro that is not fixed, lies outside the core or overlaps
+another, a supply pin that is not on its supply net or a supply net whose
+shapes do not form one grid, a constraint that matches nothing, an
+unconstrained endpoint, and negative slack unless ``signoff/pending`` lists
+the level's slack. Input ports that reach nothing are printed apart, since
+they end no path.
+
+It was seen to fail on two bad inputs. A copy of the tile's functional SDC
+with a port name that matches nothing and without the ``scan_out`` output
+delays gave 1 constraint that matches nothing and 16 unconstrained
+endpoints. A copy of the routed top with bank B of tile 0 moved onto bank A
+and one flop's VDD pin cut gave 2 illegal macro placements (overlap, not
+fixed), 1 unconnected supply and 1,720 router violations.
