@@ -328,11 +328,21 @@ module dpc_tile
   // LATENCY CHECK
   // wr_valid is high exactly W and W + 1 cycles after a job that writes, and at no other time.
   // A reset cancels the jobs before it, so a write is expected only after a reset-free window,
-  // written out for the largest W + 1 (15, at LANES = 2).
-  assert property (@(posedge clk) disable iff (!core_rst_n || scan_mode)
+  // written out for the largest W + 1 (15, at LANES = 2). A simulation that starts from a random
+  // state is judged only once a reset has acted.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!core_rst_n || scan_mode || !reset_seen)
     wr_valid |-> $past(job_valid && job_write, W) || $past(job_valid && job_write, W + 1));
 
-  assert property (@(posedge clk) disable iff (!core_rst_n || scan_mode)
+  assert property (@(posedge clk) disable iff (!core_rst_n || scan_mode || !reset_seen)
     ($past(job_valid && job_write, W) || $past(job_valid && job_write, W + 1)) &&
     $past(core_rst_n) &&
     $past(core_rst_n, 2) &&
@@ -349,5 +359,6 @@ module dpc_tile
     $past(core_rst_n, 13) &&
     $past(core_rst_n, 14) &&
     $past(core_rst_n, 15) |-> wr_valid);
+`endif
 
 endmodule
