@@ -55,12 +55,12 @@ column names the test or run that covers each one.
      - Banks clocked with the registers put about 30 ps of hold shortfall on each of 1,920 bank inputs at FF
      - medium
      - Bank clock pins run 60 to 100 ps ahead of the registers
-     - hold at FF in the routed top; hold buffer count (``route_top_04``: lead 26 ps, not yet 60, 4,731 hold buffers; open)
+     - bank lead and hold at the bank pins in flat timing (``flat_timing_02``: lead 75 to 112 ps at SS, 35 to 64 ps at FF; bank pin hold +24.9 ps at FF; one bank over 100 ps, open)
    * - DR9
      - The top's IR share leaves no margin with the banks at 3 mW each
      - medium
      - 0.4% in the tile, 1.6% at the top, top fed at the specification's bump sites
-     - sign-off ``ir`` at both levels (not yet run)
+     - sign-off ``ir`` at both levels (``signoff_tile_02``: 0.32% of 0.4%; top in ``signoff_top_01``)
    * - DR10
      - A core reset lands after the core took START but before the APB block saw ``ack``; after the reset the core sees ``req`` high and runs a swath that the host was told had aborted
      - high
@@ -75,7 +75,7 @@ column names the test or run that covers each one.
      - Scan capture clocks the APB registers and the core from ``core_clk``; their paths are crossings in func and blocked in shift, so their hold is timed in no mode
      - medium
      - A third timing analysis, ``capture`` (``scan_mode = 1``, ``scan_en = 0``, ``core_clk`` at 5 ns) with the crossings timed as single-clock paths
-     - capture analysis at SS and FF in the routed top (``route_top_04``): functional paths pass; 16 scan-chain hold paths from core into APB registers miss by 21 ps, listed in the pending items
+     - capture analysis at SS and FF in the routed top: ``route_top_04`` missed hold by 21 ps on 16 scan paths from core into APB registers; with the test modes in the flow's repair, sign-off passes slack in capture and shift at every corner (``route_top_05``)
 
 Notes
 -----

@@ -554,14 +554,22 @@ Clock distribution
 along the spine to the twelve tile clock pins, the bank clocks and the top's
 registers. We budget 300 ps in the top and 250 ps in the tile against the
 650 ps insertion limit. The bank clock pins run 60 to 100 ps ahead of the
-registers, because every bank input needs 50 ps of hold (55 ps derated) and
-the read path into the tile has about 196 ps of hold margin. Registers on each
-link's port paths stay within 30 ps of their mean arrival.
+registers at SS, because every bank input needs 50 ps of hold (55 ps
+derated) and the read path into the tile has about 196 ps of hold margin. At
+FF the same tree gives about 0.6 of that lead, which must stay above the
+30 ps that balanced banks lack. Registers on each link's port paths stay
+within 30 ps of their mean arrival.
 
-The layout reaches about 190 ps in the tile and about 318 ps at the top to
-the tile clock pins, 500 ps in all. The top is over its 300 ps share and the
-banks lead the registers' mean by about 26 ps, short of the 60 to 100 ps
-planned. Both stay open (run records ``route_top_04``).
+Each bank macro has a clock gate of its own. Layout builds the tree without
+these gates and then hangs each on the nearby tree buffer whose arrival
+puts its macro 75 to 95 ps ahead of the top's register mean.
+
+The flat clock check of the final layout (run record ``flat_timing_02``)
+reads 554 ps of insertion at SS, 329 ps of it in the top and 182 ps in the
+tile, so the top is 29 ps over its share and the sum stays inside the
+limit. The banks lead their registers by 75 to 112 ps at SS (91 ps on
+average) and 35 to 64 ps at FF. One bank over 100 ps and the ``bm_*``
+registers' spread of 32 ps stay open.
 
 Port budgets
 ------------

@@ -23,6 +23,10 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `route_top_03`_        detail route  +20.2     0            +6.7    4 tracks   3,318  93,582
 `route_top_04`_        final         +31.6     0            +7.1    4 tracks   0      93,567
 `signoff_tile_01`_     sign-off      +16.1     0            +7.0    n/a        0      4,751
+`route_tile_02`_       final         +9.5      0            +8.2    0          0      4,750
+`signoff_tile_02`_     sign-off      +16.2     0            +8.2    n/a        0      4,750
+`route_top_05`_        final         +0.5      0            +6.6    4 tracks   0      93,626
+`flat_timing_02`_      flat          -1.4      n/a          +6.6    n/a        n/a    n/a
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -35,3 +39,8 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _route_top_02: route_top_02.rst
 .. _route_top_03: route_top_03.rst
 .. _route_top_04: route_top_04.rst
+.. _route_tile_02: route_tile_02.rst
+.. _signoff_tile_02: signoff_tile_02.rst
+.. _route_top_05: route_top_05.rst
+.. _flat_timing_01: flat_timing_01.rst
+.. _flat_timing_02: flat_timing_02.rst
