@@ -116,6 +116,20 @@ if {$design eq "dpc_top"} {
   }
 }
 
+set spine_span {}
+if {[dict size $tiles]} {
+  set spine_bottom [$die yMin]
+  set spine_top [$die yMax]
+  dict for {strip inst} $tiles {
+    if {$strip % 2 == 0} {
+      set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
+    } else {
+      set spine_bottom [expr {max($spine_bottom, [[$inst getBBox] yMax])}]
+    }
+  }
+  set spine_span [list $spine_bottom $spine_top]
+}
+
 set wrong_side {}
 set wrong_layer {}
 foreach bterm [$block getBTerms] {
@@ -136,10 +150,10 @@ foreach bterm [$block getBTerms] {
     } elseif {[string match dose_* $name]} {
       set want right
     } elseif {[regexp {^scan_tile_(?:in|out)\[(\d+)\]$} $name -> bit]} {
-      set strip [expr {$bit / 16}]
-      set want [expr {$strip % 2 == 0 ? "top" : "bottom"}]
-      set box [[dict get $tiles $strip] getBBox]
-      set span [list [$box xMin] [$box xMax]]
+      # A tile's chain pins stand on the west or east edge nearer to it, within the spine.
+      set box [[dict get $tiles [expr {$bit / 16}]] getBBox]
+      set want [expr {[$box xMin] + [$box xMax] < [$die xMin] + [$die xMax] ? "left" : "right"}]
+      set span $spine_span
     } elseif {[string match scan_* $name]} {
       set want top
     } else {

@@ -8,44 +8,52 @@ formatter. It is built in ASAP7 for 1.47 GHz (680 ps) as a top level,
 `dpc_top`, with 24 plane banks (`fakeregfile_128x64`) and twelve copies of one
 hardened engine tile, `dpc_tile`.
 
-![Top level after placement](doc/img/dpc_top.png)
+![Top level after placement, placement density](doc/img/dpc_top.png)
 
-The design is **not signed off**. Both levels are laid out at full size
-through detailed routing and GDS, and CI runs that flow on every landing. The
-whole sign-off run has been made once, at the tile level only, and its open
-items are listed in `signoff/pending`. RTL freeze has not been declared.
+The design is **not signed off** as a whole. The tile, `dpc_tile`, is signed
+off: its whole sign-off run ends in SIGNOFF PASS
+([runs/signoff_tile_02.rst](runs/signoff_tile_02.rst)). The top's first whole
+sign-off run is recorded in [runs/signoff_top_01.rst](runs/signoff_top_01.rst),
+and its open items are listed in `signoff/pending`.
+
+**RTL freeze** is declared at commit c738550. The frozen outlines are
+69.066 x 95.850 um (6,620.0 um2) for the tile and 474.660 x 318.060 um
+(150,970.4 um2) for the top, as the specification's Floorplan section gives
+them. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
-Layout figures come from the CI run of commit bd819c3 on a clean clone
-(36 minutes), and are the layout flow's own timing at SS and FF with
-extracted parasitics. Top figures rest on the routed tile's views and the
-typical-only bank view, so they are estimates. Sign-off figures name their
-run.
+Layout figures are from the flow at commit 85ccdf3, run on this machine;
+sign-off figures name their run. Top timing rests on the tile's views and on
+the typical-only bank view, so top figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Band time (`bench_band_cycles`) | at most 1,536 cycles | 1,536 | sign-off `bench`, workload run |
 | Every dose against the reference model | all runs | 12 of 12 runs pass | sign-off `bench` |
-| Mutants caught, tile / top | 26 of 30 and 14 of 20 | 29 of 30, 20 of 20 / 26 of 30, 16 of 20 | sign-off `mutants` in CI |
-| core_clk setup, tile, routed | 0 ps | +10.1 ps (flow), +16.1 ps (sign-off) | `route_tile_01`, `signoff_tile_01` |
-| core_clk setup, top, routed | 0 ps | +31.7 ps (func) | `route_top_04` |
-| Hold, tile / top, routed | 0 ps | +7.3 ps / +7.1 ps (func) | flow route check |
-| Setup and hold, top, shift and capture | 0 ps | -424 ps on reset to `dose_valid`, -21 ps hold on 16 scan paths | `route_top_04`, open |
-| Placement slack, tile / top | -34 ps or better | -14.1 ps / -2.9 ps | flow, placement |
-| Clock insertion to tile flops | at most 650 ps | about 500 ps (top 318, tile 190) | `route_top_04` |
-| Bank clock lead over registers | 60 to 100 ps | about 26 ps | `route_top_04`, open |
-| Router violations, unrouted nets | 0 | 0 and 0 at both levels | flow route check |
+| Mutants caught, tile / top | 26 of 30 and 14 of 20 | tile 29 of 30, control 100%; top passes | `signoff_tile_02`, `signoff_top_01` |
+| Coverage, lines and branches | 90% | tile 100% and 98.4%; top passes | `signoff_tile_02`, `signoff_top_01` |
+| core_clk setup, tile, routed | 0 ps | +16.2 ps | `signoff_tile_02` |
+| core_clk setup, top, routed | 0 ps | -0.2 ps on 1 of 25,442 endpoints (open) | `signoff_top_01` |
+| Hold, tile / top, routed | 0 ps | +8.2 ps / +7.0 ps | `signoff_tile_02`, `signoff_top_01` |
+| Setup and hold, top, shift and capture | 0 ps | pass at SS, TT and FF | `signoff_top_01` |
+| Flat timing across the levels | 0 ps | -1.4 ps setup in func at SS, rest pass | `flat_timing_02` |
+| Clock insertion to tile flops | at most 650 ps | 554 ps (top 329, tile 182) | `flat_timing_02` |
+| Bank clock lead over registers | 60 to 100 ps at SS | 75 to 112 ps, 91 ps on average (open) | `flat_timing_02` |
+| Port registers about their mean | within 30 ps | bm 32.4 ps (open), dose 24.7 ps | `flat_timing_02` |
+| Equivalence, last netlist against RTL | proved | both levels, func and capture | `make equiv` |
+| Scan shift through every chain | exact | 16 tile chains, 4 + 192 top chains | `make check-scan` |
+| Router violations, unrouted nets | 0 | 0 and 0 at both levels | route check |
 | Tile cells (LANES = 4) | about 26,000; limit plans 52,000 | 27,982 synthesized | `make synth` |
-| Top cells, own logic | about 30,000; limit plans 60,000 | 25,737 synthesized | `make synth` |
+| Top cells, own logic | about 30,000; limit plans 60,000 | 25,816 synthesized | `make synth` |
 | Utilization, tile / top | 68% / 62% | 68% / 62% | `check_floorplan` |
-| Outline, tile / top | derived from synthesis | 69.07 x 95.85 um / 474.66 x 318.06 um | floorplan report |
 | Scan chains | 16 a tile, 4 at top, within 10% | 16 x 274; 4 x 2,564 to 2,565 | `check_floorplan` |
 | Slice flops within one row of plan | all | 1,208 of 1,208 | `check_slices` |
 | Read-to-write latency | at most 16 cycles | 12 at LANES = 4 | tile assertion |
-| SLVT share, tile / top | at most 25% | 19.4% / 0.8% | `check-vt`, routed netlists |
+| SLVT share, tile / top | at most 25% | 20.1% / 6.6% | flow, routed netlists |
 | Idle power against full load | at most 15% | 0.8% (estimate before layout) | `check-idle-power` |
-| Static IR drop, tile | 0.4% | see `signoff_tile_01` | sign-off `ir` |
+| Static IR drop, tile / top | 0.4% / 1.6% | 0.32% / 14.3% at the bump sites (open) | `signoff_tile_02`, `signoff_top_01` |
 
 ## Status
 
@@ -53,19 +61,29 @@ Closed:
 - Specification, interface description and review table (`doc/`).
 - Model check of the scoreboard protocol (`make model`, outside CI).
 - Whole RTL at full size, its self-checking testbench and the mutation bars,
-  in CI.
+  in CI, with coverage from RTL freeze on.
 - Lane count set from the first synthesis ([runs/synth_lanes.rst](runs/synth_lanes.rst)).
-- Both levels placed, routed and streamed to GDS at 680 ps, with the
-  floorplan, scan, slice, reset X-state, SLVT and idle-power checks and
-  sign-off's early run in CI.
+- Both levels placed, routed, repaired by a scripted ECO stage on the routed
+  database and streamed to GDS at 680 ps, with every mode timed.
+- The tile's whole sign-off run (SIGNOFF PASS).
+- Own checks: floorplan, scan chains, slices, reset X-state, SLVT, idle
+  power, the scan shift simulation, the equivalence proof of the last
+  netlists, flat timing and the clock across the levels
+  ([doc/checks.rst](doc/checks.rst)).
 
 Open (each with its figure in `signoff/pending` or the run records):
-- The whole sign-off run at the top, and the tile's open items.
-- Test-mode timing at the top (reset paths against the 2.5 ns scan budgets,
-  scan hold into the APB block).
-- Bank clock lead and the top's share of insertion delay.
-- Equivalence proof of the routed netlists, flat timing across the levels,
-  the scan shift simulation, coverage, and RTL freeze.
+- Top setup misses by 0.2 ps on one port path in sign-off, which the flow's
+  timer reads as met.
+- The APB reset synchronizer's scan bypass, merged by synthesis into a
+  complex gate, hides the raw reset from the crossing check's case
+  analysis.
+- Static IR drop at the top: 14.3% on VDD at the specification's bump sites
+  against 1.6%, because the grid below M9 is too sparse over the banks.
+- One bank leads its registers by 112 ps, over 100 ps, the `bm_*` port
+  registers spread 32.4 ps about their mean, and the top takes 329 ps of
+  insertion against its 300 ps share (the 650 ps sum is met).
+- Flat timing reads -1.4 ps on the core reset to `dose_valid`, because its
+  port budgets count from a mean that takes in the tile registers.
 
 ## Building and testing
 
@@ -73,15 +91,19 @@ The test command is:
 
     make ci
 
-It runs lint, sign-off's `lock`, `design`, `bench` and `mutants` checks at
-both levels, synthesis and layout at full size through detailed routing and
-GDS with the route check, the floorplan, scan and slice checks, sign-off's
-early run on each placed database, and the project's own reset, SLVT and
-idle-power checks. `.ci/run` calls it on a clean clone.
+It runs lint, sign-off's `lock`, `design`, `bench`, `coverage` and `mutants`
+checks at both levels, synthesis and layout at full size through detailed
+routing, the ECO stage and GDS with the route check in every mode, the
+floorplan, scan and slice checks, sign-off's early run on each placed
+database, the project's own reset, SLVT, idle-power and scan shift checks,
+and the equivalence proof of the last netlists. `.ci/run` calls it on a
+clean clone.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`,
-`make images`, `make checks`, `make model` (the Murphi models; needs the
-Debian package rumur).
+`make images`, `make checks`, `make equiv`, `make check-scan`,
+`make flat-timing`, `make check-clock-tree`, `make model` (the Murphi
+models; needs the Debian package rumur). The whole sign-off runs are
+`signoff run signoff/dpc_tile.toml` and `signoff run signoff/dpc_top.toml`.
 
 The project needs these installed tools:
 - `signoff`, the sign-off command; only its SIGNOFF PASS counts as signed off.
