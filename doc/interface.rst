@@ -34,8 +34,8 @@ scan_en                      in    static    N     scan shift enable
 scan_mode                    in    static    N     test mode
 scan_in[3:0]                 in    core_clk  N     top chains in
 scan_out[3:0]                out   core_clk  N     top chains out
-scan_tile_in[191:0]          in    core_clk  N, S  tile chains in; bit ``16t + c`` is chain c of tile t
-scan_tile_out[191:0]         out   core_clk  N, S  tile chains out
+scan_tile_in[191:0]          in    core_clk  W, E  tile chains in; bit ``16t + c`` is chain c of tile t
+scan_tile_out[191:0]         out   core_clk  W, E  tile chains out
 ===========================  ====  ========  ====  ==================================================
 
 Link beats

@@ -37,18 +37,18 @@ capture      FF      +744.1    +6.6      n/a       +10.5
 Clock
 -----
 
-=================================  ==========  ==========
-Figure (ps)                        SS          FF
-=================================  ==========  ==========
-Insertion to tile registers, max   554.3       310.0
-Top's share, max                   329.3       174.8
-Tile's share, max                  182.4       110.6
-Spread over all tile registers     41.2        26.9
-Bank lead, mean                    91.0        51.9
-Bank lead, least to most           75.2-112.3  34.9-64.2
-``bm_*`` registers from their mean 32.4        14.8
-``dose_*`` registers from mean     24.7        18.6
-=================================  ==========  ==========
+====================================  ============  ==========
+Figure (ps)                           SS            FF
+====================================  ============  ==========
+Insertion to tile registers, max      554.3         310.0
+Top's share, max                      329.3         174.8
+Tile's share, max                     182.4         110.6
+Spread over all tile registers        41.2          26.9
+Bank lead, mean                       91.0          51.9
+Bank lead, least to most              75.2 - 112.3  34.9 - 64.2
+``bm_*`` registers from their mean    32.4          14.8
+``dose_*`` registers from their mean  24.7          18.6
+====================================  ============  ==========
 
 The check fails at SS on two figures. One bank leads its registers by
 112.3 ps, over the 100 ps bound, and the ``bm_*`` port registers spread

@@ -27,6 +27,7 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `signoff_tile_02`_     sign-off      +16.2     0            +8.2    n/a        0      4,750
 `route_top_05`_        final         +0.5      0            +6.6    4 tracks   0      93,626
 `flat_timing_02`_      flat          -1.4      n/a          +6.6    n/a        n/a    n/a
+`signoff_top_01`_      sign-off      -0.2      -0.2         +6.6    n/a        0      93,626
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -44,3 +45,4 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _route_top_05: route_top_05.rst
 .. _flat_timing_01: flat_timing_01.rst
 .. _flat_timing_02: flat_timing_02.rst
+.. _signoff_top_01: signoff_top_01.rst

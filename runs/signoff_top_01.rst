@@ -2,8 +2,9 @@ First whole sign-off run of the top
 ===================================
 
 ``signoff run signoff/dpc_top.toml --record -j 8`` ran on the routed top of
-the flow at commit 85ccdf3, with the tile's views from ``signoff_tile_02``.
-Its checks ended as follows (times from the start of the run)::
+the flow at commit 85ccdf3, with the tile's views from ``signoff_tile_02``,
+took 75 minutes and wrote the top's figures to ``runs/signoff.csv``. Its
+checks ended as follows (times from the start of the run)::
 
     PASS  size, placement, structure, design, equiv, grid, bench
     FAIL  crossings    10 of 11 items passed, 256 s
@@ -13,7 +14,12 @@ Its checks ended as follows (times from the start of the run)::
     FAIL  gatesim      0 of 24 items passed, 789 s
     PASS  routing, macros, rtl, exceptions, constrained, clocks, sdc, lvs
     FAIL  ir           0 of 2 items passed, 1116 s
-    DRC_MUTANTS_LINE
+    PASS  mutants      2 of 2 items passed, 2637 s
+    PASS  drc          3 of 3 items passed, 4441 s
+    FAIL  levels       0 of 1 items passed
+      fail dpc_tile: no run of its own has judged this GDS
+    SIGNOFF FAIL dpc_top (not signed off): 24 passed; failed: gatesim,
+      crossings, ir, levels; open: slack
 
 Slack passes in shift and capture at SS, TT and FF, and in func at TT and
 FF. The one miss is setup at SS::
@@ -73,6 +79,14 @@ feed points a rail on the M9 straps, ``signoff run --only ir``), the drop is
 The top's grid needs denser straps from M5 to M8 over the spine and a
 firmer path into the banks' M4 pins.
 
+Levels
+------
+
+The tile's GDS was streamed again after ``signoff_tile_02`` by a later make
+run (same layout, new file), and the tile's RTL then changed in its
+assertions, so no PASS of the tile stood for this GDS and RTL. A new whole
+run of the tile on them is ``signoff_tile_03``.
+
 Figures
 -------
 
@@ -80,11 +94,16 @@ Figures
 Figure                     Value                          Limit
 =========================  =============================  =========
 setup slack, worst (SS)    -0.2 ps, one endpoint          0
-hold slack, worst          +7.0 ps                        0
+hold slack, worst          +6.6 ps                        0
 test modes                 pass at SS, TT and FF          0
 coverage                   lines and branches pass        90%
+mutants caught             86.7%, control 80.0%           85%, 70%
+power, workload            280.4 mW (247.7 in macros)     none
+DRC                        0 on 308 of 1,536 windows      0
 static IR drop, VDD        5.8% (pins), 14.3% (bumps)     1.6%
 =========================  =============================  =========
 
 Every figure at the top rests on the typical-only bank view and the tile's
-views.
+views. The DRC deck ran on 308 of the die's 1,536 windows and left 159,979
+markers in 16 rules that stock blocks break too unjudged; the banks have no
+layout and were taken as their LEF pins.

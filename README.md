@@ -32,11 +32,11 @@ the typical-only bank view, so top figures are estimates.
 |---|---|---|---|
 | Band time (`bench_band_cycles`) | at most 1,536 cycles | 1,536 | sign-off `bench`, workload run |
 | Every dose against the reference model | all runs | 12 of 12 runs pass | sign-off `bench` |
-| Mutants caught, tile / top | 26 of 30 and 14 of 20 | tile 29 of 30, control 100%; top passes | `signoff_tile_02`, `signoff_top_01` |
+| Mutants caught, tile / top | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 / 26 of 30 and 16 of 20 | `signoff_tile_02`, `signoff_top_01` |
 | Coverage, lines and branches | 90% | tile 100% and 98.4%; top passes | `signoff_tile_02`, `signoff_top_01` |
 | core_clk setup, tile, routed | 0 ps | +16.2 ps | `signoff_tile_02` |
 | core_clk setup, top, routed | 0 ps | -0.2 ps on 1 of 25,442 endpoints (open) | `signoff_top_01` |
-| Hold, tile / top, routed | 0 ps | +8.2 ps / +7.0 ps | `signoff_tile_02`, `signoff_top_01` |
+| Hold, tile / top, routed | 0 ps | +8.2 ps / +6.6 ps | `signoff_tile_02`, `signoff_top_01` |
 | Setup and hold, top, shift and capture | 0 ps | pass at SS, TT and FF | `signoff_top_01` |
 | Flat timing across the levels | 0 ps | -1.4 ps setup in func at SS, rest pass | `flat_timing_02` |
 | Clock insertion to tile flops | at most 650 ps | 554 ps (top 329, tile 182) | `flat_timing_02` |
@@ -51,7 +51,7 @@ the typical-only bank view, so top figures are estimates.
 | Scan chains | 16 a tile, 4 at top, within 10% | 16 x 274; 4 x 2,564 to 2,565 | `check_floorplan` |
 | Slice flops within one row of plan | all | 1,208 of 1,208 | `check_slices` |
 | Read-to-write latency | at most 16 cycles | 12 at LANES = 4 | tile assertion |
-| SLVT share, tile / top | at most 25% | 20.1% / 6.6% | flow, routed netlists |
+| SLVT share, tile / top | at most 25% | 21.6% / 6.6% | `check-vt`, routed netlists |
 | Idle power against full load | at most 15% | 0.8% (estimate before layout) | `check-idle-power` |
 | Static IR drop, tile / top | 0.4% / 1.6% | 0.32% / 14.3% at the bump sites (open) | `signoff_tile_02`, `signoff_top_01` |
 
