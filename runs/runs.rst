@@ -25,6 +25,7 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `signoff_tile_01`_     sign-off      +16.1     0            +7.0    n/a        0      4,751
 `route_tile_02`_       final         +9.5      0            +8.2    0          0      4,750
 `signoff_tile_02`_     sign-off      +16.2     0            +8.2    n/a        0      4,750
+`signoff_tile_03`_     sign-off      +16.2     0            +8.2    n/a        0      4,750
 `route_top_05`_        final         +0.5      0            +6.6    4 tracks   0      93,626
 `flat_timing_02`_      flat          -1.4      n/a          +6.6    n/a        n/a    n/a
 `signoff_top_01`_      sign-off      -0.2      -0.2         +6.6    n/a        0      93,626
@@ -46,3 +47,4 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _flat_timing_01: flat_timing_01.rst
 .. _flat_timing_02: flat_timing_02.rst
 .. _signoff_top_01: signoff_top_01.rst
+.. _signoff_tile_03: signoff_tile_03.rst

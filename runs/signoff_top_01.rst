@@ -85,7 +85,8 @@ Levels
 The tile's GDS was streamed again after ``signoff_tile_02`` by a later make
 run (same layout, new file), and the tile's RTL then changed in its
 assertions, so no PASS of the tile stood for this GDS and RTL. A new whole
-run of the tile on them is ``signoff_tile_03``.
+run of the tile on them, ``signoff_tile_03``, says PASS, so the next top run
+has the tile's run that the check wants.
 
 Figures
 -------

@@ -12,7 +12,8 @@ hardened engine tile, `dpc_tile`.
 
 The design is **not signed off** as a whole. The tile, `dpc_tile`, is signed
 off: its whole sign-off run ends in SIGNOFF PASS
-([runs/signoff_tile_02.rst](runs/signoff_tile_02.rst)). The top's first whole
+([runs/signoff_tile_02.rst](runs/signoff_tile_02.rst), and again on the
+frozen RTL in [runs/signoff_tile_03.rst](runs/signoff_tile_03.rst)). The top's first whole
 sign-off run is recorded in [runs/signoff_top_01.rst](runs/signoff_top_01.rst),
 and its open items are listed in `signoff/pending`.
 
