@@ -26,7 +26,9 @@ test.
 ## Targets and results
 
 Layout figures are from the flow at commit 85ccdf3, run on this machine;
-sign-off figures name their run. Top timing rests on the tile's views and on
+sign-off figures name their run. CI (`make ci`) passed in 43 minutes on a
+clean clone of commit 1195a9b, whose flow gives the same layouts; later
+commits change only documents and run records. Top timing rests on the tile's views and on
 the typical-only bank view, so top figures are estimates.
 
 | Target | Limit | Measured | Source |
