@@ -10,6 +10,7 @@ LINT = gatesyn lint $(addprefix --ours ,$(CELL_MODELS))
 
 # PLACE AND ROUTE
 PNR = laypnr -exit -no_init -threads 4
+LAYOUT_HOOKS = tools/layout.tcl
 
 # SIMULATION
 SIM_THREADS ?= 4
