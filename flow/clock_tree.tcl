@@ -1,6 +1,7 @@
 set stage_input 7_place
 set timing_corners {slow fast}
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/bank_clock.tcl
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
@@ -48,67 +49,9 @@ foreach inst [$block getInsts] {
 # whose arrival comes nearest to $bank_lead_min to $bank_lead_max ps before
 # the registers' mean. Only buffers of the ungated tree above its bank's
 # register gate qualify, so the macro keeps its own gate alone. A gate that
-# still lands too early gets delay buffers after it.
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / max([llength $pins], 1)}]
-}
-
-proc macro_arrival {gate} {
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  if {![llength $pins]} {
-    error "bank gate [$gate getName] clocks no macro"
-  }
-  return [mean_arrival $pins]
-}
-
-proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-
-# Tree buffers below the last gate or port above a net, by a walk down that
-# passes buffers only.
-proc tree_buffers {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  set buffers {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_buffer $inst]} {
-        lappend buffers $inst
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $buffers
-}
-
-# A gate outside the window moves to the tree buffer that brings it nearest
-# the middle, and one still too early gets delay buffers after it.
+# still lands too early gets delay buffers after it. The window counts from
+# the mean of every top register here; the ECO stage sets each bank again
+# against its own registers on the routed wires (bank_clock.tcl).
 proc tap_bank_gates {gates register_mean} {
   set latest [expr {$register_mean - $::bank_lead_min}]
   set earliest [expr {$register_mean - $::bank_lead_max}]

@@ -62,6 +62,19 @@ set bank_lead_max 95             ;# ps
 set bank_clock_buffer BUFx16f_ASAP7_75t_R
 set bank_delay_buffer BUFx2_ASAP7_75t_R
 set bank_tap_reach 80            ;# um from a bank gate to the tree buffer that clocks it
+# The ECO taps the gates again on the extracted wires, each against its own
+# bank's registers. Its window keeps 10 ps inside the specification's 60 to
+# 100 ps at SS for the hold and setup repairs that follow it and for the
+# final extraction.
+set eco_bank_lead_min 70         ;# ps
+set eco_bank_lead_max 90         ;# ps
+set eco_bank_passes 2
+set bank_tap_tries 6             ;# nearest taps by estimate that are tried on routed wires
+set bank_buffer_sizes {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# A tile register arrives this long after the tile's clock pin at SS: the
+# mean of the tiles' shares in the flat clock check, 174.9 to 185.3 ps by
+# tile (make check-clock-tree, release_01).
+set tile_clock_share 178         ;# ps
 set eco_all_gains 1             ;# the top closed within a picosecond of sign-off
 set slew_margin 15             ;# percent, for the extracted wires and vias
 set test_modes {shift capture}

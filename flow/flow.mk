@@ -38,7 +38,8 @@ $(1)_ENV = DESIGN_NAME=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   NETLIST=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC) \
   BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" \
   BLOCK_FAST_LIBS="$$($(1)_BLOCK_FAST_LIBS)" \
-  PLACE_START=$$($(1)_PLACE_START) NUM_CORES=$(PLACE_CORES) VIEWS_DIR=$(TILE_VIEWS)
+  PLACE_START=$$($(1)_PLACE_START) NUM_CORES=$(PLACE_CORES) VIEWS_DIR=$(TILE_VIEWS) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 $(1)_RUN = mkdir -p $$($(1)_DIR)/reports $$($(1)_DIR)/logs && \
   env $$($(1)_ENV) $(PNR) -log $$($(1)_DIR)/logs/$$(basename $$(notdir $$@)).log
 $(1)_SETTINGS := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).cfg.tcl $$($(1)_SDC)
@@ -58,13 +59,13 @@ $$(eval $$(call content_stamp,$(1)_5_global,$(FLOW_DIR)/global_place.tcl $$($(1)
   $$($(1)_SETTINGS),$(PNR)))
 $$(eval $$(call content_stamp,$(1)_6_stitch,$(FLOW_DIR)/scan_stitch.tcl $$($(1)_DIR)/5_global.odb $$($(1)_SETTINGS),$(PNR)))
 $$(eval $$(call content_stamp,$(1)_7_place,$(FLOW_DIR)/detail_place.tcl $$($(1)_DIR)/6_stitch.odb $$($(1)_SETTINGS),$(PNR)))
-$$(eval $$(call content_stamp,$(1)_8_cts,$(FLOW_DIR)/clock_tree.tcl $$($(1)_DIR)/7_place.odb \
+$$(eval $$(call content_stamp,$(1)_8_cts,$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/bank_clock.tcl $$($(1)_DIR)/7_place.odb \
   $$($(1)_BLOCK_FAST_LIBS) $$($(1)_SETTINGS),$(PNR)))
 $$(eval $$(call content_stamp,$(1)_9_groute,$(FLOW_DIR)/global_route.tcl $$($(1)_DIR)/8_cts.odb \
   $$($(1)_BLOCK_FAST_LIBS) $$($(1)_SETTINGS),$(PNR)))
 $$(eval $$(call content_stamp,$(1)_10_route,$(FLOW_DIR)/detail_route.tcl $$($(1)_DIR)/9_groute.odb \
   $$($(1)_BLOCK_FAST_LIBS) $$($(1)_SETTINGS),$(PNR)))
-$$(eval $$(call content_stamp,$(1)_10_eco,$(FLOW_DIR)/route_eco.tcl $$($(1)_DIR)/10_route.odb \
+$$(eval $$(call content_stamp,$(1)_10_eco,$(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/bank_clock.tcl $(LAYOUT_HOOKS) $$($(1)_DIR)/10_route.odb \
   $$($(1)_BLOCK_FAST_LIBS) $$($(1)_SETTINGS),$(PNR)))
 $$(eval $$(call content_stamp,$(1)_11_final,$(FLOW_DIR)/final.tcl $$($(1)_DIR)/10_eco.odb \
   $$($(1)_BLOCK_FAST_LIBS) $$($(1)_SETTINGS),$(PNR)))

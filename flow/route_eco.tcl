@@ -3,6 +3,8 @@ set timing_corners {slow fast}
 set ::clock_tree_built 1
 set ::defer_sdc 1
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/bank_clock.tcl
+source $::env(LAYOUT_HOOKS)
 set reports $::env(REPORTS_DIR)
 
 # CONSTRAINTS ON EXTRACTED WIRES
@@ -25,6 +27,34 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 set_false_path -from [get_ports $scan_enable]
 
+# BANK CLOCKS ON EXTRACTED WIRES
+# The clock tree stage tapped each bank gate against the estimate of the tree
+# and the mean of every top register. Here each bank is measured against its
+# own registers on the extracted wires and tapped again where its lead lies
+# outside the ECO's window, which is narrower than the specification's 60 to
+# 100 ps at SS by the room that the repairs below and the final extraction
+# take (bank_clock.tcl).
+set bank_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $early_gate_pattern [string map {\\ {}} [$inst getName]]]} {
+    lappend bank_gates $inst
+  }
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set eco_route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+set eco_extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set eco_delay_count 0
+if {[llength $bank_gates]} {
+  set bank_report [open $reports/eco_bank_clocks.txt w]
+  puts $bank_report "bank gates [llength $bank_gates], lead window $eco_bank_lead_min to $eco_bank_lead_max ps at SS,\
+    tile clock share $tile_clock_share ps"
+  set bank_edits [retap_routed_bank_gates $bank_gates $eco_bank_lead_min $eco_bank_lead_max $eco_bank_passes \
+    $eco_route_args $eco_extract_args $bank_report]
+  set delay_buffers [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] bank_eco_delay*]]
+  puts $bank_report "bank clock edits $bank_edits, delay buffers added $delay_buffers"
+  close $bank_report
+}
+
 # ECO ON EXTRACTED TIMING
 # Each round repairs slew, setup and hold on extracted parasitics and routes
 # the changed nets again.
@@ -36,18 +66,7 @@ set_false_path -from [get_ports $scan_enable]
 set eco_hold_margin 3            ;# ps
 set eco_setup_margin 5           ;# ps
 set eco_slew_margin 25           ;# percent
-# Where $eco_all_gains is set, a round routes for any gain, and a narrow
-# miss at the end gets its late nets shortened and late registers' clocks
-# moved.
-set eco_options {}
-if {$eco_all_gains} {
-  lappend eco_options -all_gains
-}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-repair_routed_timing -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$eco_options \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -design_args [list -slew_margin $eco_slew_margin] \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+repair_routed $eco_hold_margin $eco_setup_margin $eco_all_gains $eco_slew_margin $eco_extract_args $eco_route_args
 
 # LAST PICOSECONDS
 # Paths still short of the setup margin get faster threshold swaps. The
@@ -72,6 +91,13 @@ foreach scene $timing_corners {
   foreach delay {max min} {
     report_checks -path_delay $delay -scenes $scene -format end -group_path_count 3 -digits 1 >> $reports/eco_checks.txt
   }
+}
+if {[llength $bank_gates]} {
+  set report [open $reports/eco_bank_clocks.txt a]
+  foreach gate $bank_gates {
+    puts $report [format "after repair  %-44s lead %6.1f ps" [$gate getName] [bank_lead $gate]]
+  }
+  close $report
 }
 report_design_area
 
