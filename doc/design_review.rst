@@ -55,7 +55,7 @@ column names the test or run that covers each one.
      - Banks clocked with the registers put about 30 ps of hold shortfall on each of 1,920 bank inputs at FF
      - medium
      - Bank clock pins run 60 to 100 ps ahead of the registers
-     - bank lead and hold at the bank pins in flat timing (``route_top_07``: lead 50.2 to 107.7 ps at SS, five of 24 banks outside 60 to 100 ps, open; 30.8 to 60.1 ps at FF; bank pin hold +21.4 ps at FF)
+     - bank lead and hold at the bank pins in flat timing (``route_top_08``: lead 69.7 to 87.7 ps at SS and 38.0 to 56.6 ps at FF, each bank set again on the routed wires; bank pin hold +21.4 ps at FF)
    * - DR9
      - The top's IR share leaves no margin with the banks at 3 mW each
      - medium

@@ -611,12 +611,17 @@ within 30 ps of their mean arrival.
 
 Each bank macro has a clock gate of its own. Layout builds the tree without
 these gates and then hangs each on the nearby tree buffer whose arrival
-puts its macro 75 to 95 ps ahead of the top's register mean.
+puts its macro 75 to 95 ps ahead of the top's register mean. Routing moves
+these leads by up to 16 ps, and the registers of one bank arrive up to 30 ps
+apart from those of another, so the ECO stage measures each bank against its
+own registers on the extracted wires. A gate outside 70 to 90 ps there takes
+a new tap, a delay buffer or another size of its clock buffer, whichever
+edit, tried on the routed design, brings it nearest 80 ps.
 
-The flat clock check of the final layout (run record ``route_top_06``)
-reads 601 ps of insertion at SS, 372 ps of it in the top and 185 ps in the
-tile. The banks lead their registers by 67 to 106 ps at SS (84 ps on
-average) and 38 to 62 ps at FF. One bank over 100 ps stays open.
+The flat clock check of the final layout (run record ``route_top_08``)
+reads 590 ps of insertion at SS, 360 ps of it in the top and 185 ps in the
+tile. The banks lead their registers by 69.7 to 87.7 ps at SS and 38.0 to
+56.6 ps at FF.
 
 Port budgets
 ------------

@@ -34,6 +34,7 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `route_top_07`_        final         +16.6     0            +10.0   6 tracks   0      93,747
 `signoff_tile_04`_     sign-off      +14.7     0            +7.7    n/a        0      4,805
 `signoff_top_02`_      sign-off      +19.0     0            +7.8    n/a        0      93,747
+`route_top_08`_        final         +19.2     0            +10.0   6 tracks   0      93,739
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -56,6 +57,7 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _flat_timing_03: flat_timing_03.rst
 .. _route_top_06: route_top_06.rst
 .. _route_top_07: route_top_07.rst
+.. _route_top_08: route_top_08.rst
 .. _signoff_tile_04: signoff_tile_04.rst
 .. _signoff_top_02: signoff_top_02.rst
 
