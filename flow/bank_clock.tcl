@@ -43,14 +43,8 @@ proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
-# Tree buffers below the last gate or port above a net, by a walk down that
-# passes buffers only.
-proc tree_buffers {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
+# Buffers below a net, by a walk down that passes buffers only.
+proc buffers_below {net} {
   set buffers {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -65,6 +59,16 @@ proc tree_buffers {net} {
     }
   }
   return $buffers
+}
+
+# Tree buffers below the last gate or port above a net.
+proc tree_buffers {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [buffers_below $net]
 }
 
 # BANK LEAD
@@ -166,20 +170,7 @@ proc edit_name {edit} {
 
 # Buffers between a gate and its macro.
 proc gate_buffers {gate} {
-  set buffers {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_buffer $inst]} {
-        lappend buffers $inst
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $buffers
+  return [buffers_below [[$gate findITerm GCLK] getNet]]
 }
 
 # The single edits to try for a gate: taps first, then the others.
