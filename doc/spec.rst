@@ -809,9 +809,11 @@ reset_sweep    START handshake: core reset in every core       ABORT exactly whe
                every core cycle from 16 before to 100 after
 done_sweep     completion handshake: core reset in every core  ABORT before the last beat, DONE or ABORT after
                cycle from one before the last dose beat to     it and, once DONE has won, DONE at every later
-               59 after it, then every 7 cycles to 122; APB    offset; after an APB reset all beats are sent
-               reset and both resets every 14 cycles from 14   and neither DONE nor irq is set; the next START
-               before to 112 after                             is always accepted
+               59 after it, then every 7 cycles to 122; APB    offset; STATUS polled from START through each
+               reset and both resets every 14 cycles from 14   core reset keeps the first DONE or ABORT that it
+               before to 112 after                             shows; after an APB reset all beats are sent
+                                                               and neither DONE nor irq is set; the next START
+                                                               is always accepted
 power_up       from the start state of the simulation: the     the first access after the APB reset waits,
                APB reset alone, then the core reset alone,     registers at reset values, STATUS 0 after the
                then both together in mid-traffic               core reset and after both, a swath after each

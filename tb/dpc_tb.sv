@@ -1124,6 +1124,10 @@ module dpc_tb;
   task automatic swath_with_late_reset(int kind, int offset);
     prepare_swath(registers);
     start_swath(1'b1);
+    late_reset(kind, offset);
+  endtask
+
+  task automatic late_reset(int kind, int offset);
     wait_dose_count(dose_beats + ((offset < 0) ? offset : 0), 4000);
     repeat ((offset > 0) ? offset : 0) @(posedge core_clk);
     case (kind)
@@ -1131,6 +1135,28 @@ module dpc_tb;
       1: apb_reset_pulse();
       default: both_reset_pulse(0.0);
     endcase
+  endtask
+
+  // Polls STATUS from START until a core reset has come and
+  // gone. DONE and ABORT are set only by the outcome that the APB block sees
+  // first, and stay until written, so the first one read must hold.
+  bit reset_over = 1'b0;
+
+  task automatic watch_outcome(output logic [31:0] status);
+    logic [31:0] outcome;
+    outcome = '0;
+    for (int polls = 0; polls < 300; polls++) begin
+      apb_read(STATUS, status);
+      if (status[DONE] && status[ABORT])
+        fail($sformatf("STATUS %h shows both DONE and ABORT", status));
+      if ((outcome[DONE] || outcome[ABORT]) && status[ABORT:DONE] !== outcome[ABORT:DONE])
+        fail($sformatf("STATUS %h after %h: the outcome changed", status, outcome));
+      if (!outcome[DONE] && !outcome[ABORT])
+        outcome = status;
+      if (reset_over && !status[CORE_RESET] && !status[BUSY])
+        return;
+    end
+    fail($sformatf("STATUS stays %h after reset", status));
   endtask
 
   // Each reset swept over the completion handshake, which begins at the last
@@ -1153,9 +1179,17 @@ module dpc_tb;
     // outcome that the APB block sees stands, so once DONE has won it wins
     // at every later offset.
     for (int offset = -1; offset <= LAST_OFFSET; offset += (offset < CYCLE_STEPS_END) ? 1 : 7) begin
-      swath_with_late_reset(0, offset);
+      prepare_swath(registers);
+      start_swath(1'b1);
+      reset_over = 1'b0;
+      fork
+        begin
+          late_reset(0, offset);
+          reset_over = 1'b1;
+        end
+        watch_outcome(status);
+      join
       close_swath();
-      wait_core_ready(status);
       if (verbose)
         $display("%0.3f ns core reset %0d cycles after the last beat: STATUS %h", $realtime, offset, status);
       if (offset < 0 && status !== 32'h4)
