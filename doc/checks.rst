@@ -183,12 +183,14 @@ Scan shift
 
 ``make check-scan`` shifts a pseudo-random pattern through every scan chain
 of the last netlists of the flow in shift mode (``scan_mode`` and ``scan_en``
-high, see the specification, Modes and scan). It has two parts:
+high, see the specification, Modes and scan). It has three parts:
 
 - ``make check-scan-tile`` runs the tile netlist alone, with its 16 chains;
 - ``make check-scan-top`` runs the top netlist with the tile netlist in all
   twelve tiles, so that one run covers the top's 4 chains and the 192 tile
-  chains from ``scan_tile_in[16t + c]`` to ``scan_tile_out[16t + c]``.
+  chains from ``scan_tile_in[16t + c]`` to ``scan_tile_out[16t + c]``;
+- ``make check-scan-top-idle`` runs the same netlists after an idle period
+  in func mode, which the design review's DR4 asks for.
 
 Each chain's length comes from the chain report that the stitching step
 writes for its level (``reports/scan_chains.txt`` in the level's layout
@@ -214,6 +216,15 @@ The run holds the conditions in which the shift must work by itself:
 - ``apb_clk`` is held low, so the APB registers shift only if the clock mux
   gives them ``core_clk``;
 - both resets are released and every data input is unknown.
+
+The idle run (``+idle_ns=2000``) first holds ``scan_mode`` and ``scan_en``
+low, asserts both resets for 60 ns with ``apb_clk`` running, and then leaves
+the design idle for 2 us with the links quiet and no APB access. Every clock
+gate's own enable is then low, where in the other runs it is unknown. At the
+end of the idle period ``bm_ready``, ``dose_valid`` and ``irq`` must be 0.
+The harness then stops ``apb_clk``, makes the data inputs unknown, raises
+``scan_mode`` and ``scan_en`` and shifts as above, so only ``scan_mode`` can
+open the gates.
 
 The check fails on a wrong or unknown sample, a chain missing from a report,
 a chain count other than 16 or 4, a chain without its pass line in the log,
@@ -255,6 +266,8 @@ tile report with chain 5 at 275 flops                 FAIL before the run: 4,385
                                                       against 4,384 in the netlist
 tile netlist without its ``endmodule``                FAIL: simulator exit 1 before any chain was checked
 top run with ``SCAN_TIMEOUT=2``                       FAIL: time-out after 2 s
+idle run with ``scan_mode`` left low after the idle   FAIL: 196 of 196 chains, every sample unknown
+period (copy of the harness)
 ====================================================  ====================================================
 
 Results on the last netlists of the flow at commit 85ccdf3, four simulator

@@ -3,9 +3,11 @@ package require json
 # ARGUMENTS
 # -sim is the simulator command with {files}, {timescale}, {top} and
 # {plusargs} in it. -tile_report is given at the top, whose tile chains are
-# those of the tile's own report, repeated for every tile.
+# those of the tile's own report, repeated for every tile. -plusargs go to
+# the harness as they are.
 array set option {
   -level {}
+  -plusargs {}
   -design design.json
   -harness {}
   -top {}
@@ -72,7 +74,7 @@ proc write_table {path lengths} {
 set own_lengths [read_report $option(-report) $option(-chains)]
 set own_table [file join $option(-out) scan_table.txt]
 write_table $own_table $own_lengths
-set plusargs [list +scan_table=$own_table]
+set plusargs [list +scan_table=$own_table {*}$option(-plusargs)]
 set all_lengths $own_lengths
 set ports [list scan_out $own_lengths]
 

@@ -74,6 +74,7 @@ module dpc_tile_scan_tb;
     .TABLE  ("scan_table")
   ) u_check (
     .clock     (core_clk),
+    .start     (1'b1),
     .chain_in  (scan_in),
     .chain_out (scan_out),
     .done      (done),

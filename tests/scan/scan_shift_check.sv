@@ -8,6 +8,7 @@ module scan_shift_check #(
   parameter int    TRACED = 4
 ) (
   input  logic              clock,
+  input  logic              start,          // raised while the clock is low
   output logic [CHAINS-1:0] chain_in,
   input  logic [CHAINS-1:0] chain_out,
   output logic              done,
@@ -26,6 +27,7 @@ module scan_shift_check #(
     failures = 0;
     chain_in = '0;
     read_table();
+    wait (start === 1'b1);
 
     // SHIFT
     // Bit n is driven while the clock is low before edge n, and the output
