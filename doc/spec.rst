@@ -841,3 +841,22 @@ The Booth negate term of window ``111`` gives a digit of zero, whose
 complemented row and carry-in add up to zero modulo the product width. A
 mutant that drops the term therefore changes no product, and no run can
 show it.
+
+Six more mutants of the top's draw change nothing at the ports either:
+
+- A lost reset of the spine write broadcast's first stage (``east_inner``)
+  or of the tile's job ages (``age_q``). During a reset both registers
+  shift in zeros, because the stream that feeds them is cleared by the
+  reset's first edge. They are zero again after two and seven edges of
+  the reset, far fewer than its minimum length gives, and the stages after
+  them keep their reset.
+- A carry of the refill counter that its clear does not clear. It matters
+  only when the counter steps from row 63 in a clearing edge and the next
+  edge no longer clears. The refill has finished long before a swath ends,
+  and a reset clears the step in its first edge, so that never happens.
+- The spine column's clock enable held high (two mutants). The tiles'
+  clocks then run between swaths, where a tile has no jobs and writes
+  nothing. Only idle power changes, which only the idle power check can see.
+- The write packing's second load held high. It changes the tile's write
+  words only in cycles in which no bank takes them, because a bank writes a
+  tile word exactly when ``wr_valid`` is high.

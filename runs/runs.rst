@@ -62,11 +62,13 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 Other records: `synth_lanes`_ (lane count from the first synthesis),
 `slices_01`_ (the tile's slice plan with its update pipeline), `ir_top_01`_
 (the top's power grid, derived and tried), `bench_02`_ (named runs and
-mutants of the bench) and `release_01`_ (the release run, ``make signoff``
-from a clean checkout).
+mutants of the bench), `release_01`_ (the release run, ``make signoff``
+from a clean checkout) and `bench_03`_ (the completion outcome check, the
+top's surviving mutants traced to the ports, scan shift after idle).
 
 .. _synth_lanes: synth_lanes.rst
 .. _slices_01: slices_01.rst
 .. _ir_top_01: ir_top_01.rst
 .. _bench_02: bench_02.rst
+.. _bench_03: bench_03.rst
 .. _release_01: release_01.rst

@@ -121,17 +121,15 @@ Open:
   pins of tiles 6 and 7 under an M7 supply strap; detailed routing clears
   them, and the one trial of a keep-out made it worse
   ([runs/route_top_06.rst](runs/route_top_06.rst)).
-- The scan shift simulation after an idle period, which the review table's
-  DR4 names, is not written.
-- Known weaknesses of the bench: `done_sweep` does not catch a completion
-  that turns DONE into ABORT while the done acknowledge is high; at the top
-  two mutants of the whole draw survive besides the Booth term (a spine
-  write register's reset, mutant 0, and the spine column clock enable's
-  reset term, 17), and four of the control draw (the column clock enable
-  held on, 92; the tile's `age_q` reset, 99; the refill counter's clear,
-  102; the write packing's `load_word1`, 104), all above the bars but
-  without a better test yet; the sequencer's row counter reaches
-  its band bit 14 only after 16,384 bands, which no run affords. The RTL
+- Known weaknesses of the bench: at the top two mutants of the whole draw
+  survive besides the Booth term (a spine write register's reset, mutant 0,
+  and the spine column clock enable's reset term, 17), and four of the
+  control draw (the column clock enable held on, 92; the tile's `age_q`
+  reset, 99; the refill counter's clear, 102; the write packing's
+  `load_word1`, 104), all above the bars. None of the six changes anything
+  at the ports ([runs/bench_03.rst](runs/bench_03.rst)). The sequencer's row
+  counter reaches its band bit 14 only after 16,384 bands, which no run
+  affords. The RTL
   assertions of the sequencer and the banks fire from an unreset start, so
   `power_up` switches them off until reset.
 - The hand-off model's port slack differs from the block's own reading by
