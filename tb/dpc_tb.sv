@@ -1137,9 +1137,9 @@ module dpc_tb;
     endcase
   endtask
 
-  // Polls STATUS from START until a core reset has come and
-  // gone. DONE and ABORT are set only by the outcome that the APB block sees
-  // first, and stay until written, so the first one read must hold.
+  // Polls STATUS from START until a core reset has come and gone. DONE and
+  // ABORT are set only by the outcome that the APB block sees first, and
+  // stay until written, so the first one read must hold.
   bit reset_over = 1'b0;
 
   task automatic watch_outcome(output logic [31:0] status);
