@@ -38,7 +38,10 @@ Surviving mutants of the top
 ``signoff run signoff/dpc_top.toml --only mutants -j 4`` before the change
 (folder ``mutants_top_before``, 840 s) and ``--only bench,coverage,mutants
 -j 4`` after it (folder ``top_after``, 872 s for the mutants) drew the same
-mutants and gave the same verdicts:
+mutants and gave the same verdicts. The bench passed 16 of 16 items and
+coverage stayed at 99.4% of lines and 98.7% of branches. At the tile,
+``--only bench,coverage,mutants -j 4`` (folder ``tile_after``) passed with
+29 of 30 and 20 of 20 mutants, the survivor being the Booth term as before.
 
 ==========================  ====================  ====================
 Figure                      before                after
@@ -128,8 +131,10 @@ passing run.
 Not run and open
 ----------------
 
-- Gate-level simulation of the bench was not run, because the RTL did not
-  change.
+- Gate-level simulation ran at the top only: ``signoff run
+  signoff/dpc_top.toml --only gatesim -j 4`` on the synthesized and final
+  netlists of this work tree passed 24 of 24 items in 179 s. The tile's
+  gate-level runs were not repeated.
 - The idle scan run starts from both resets and idle, not from the end of a
   swath. After a swath the enables fall the same way, but no netlist run
   covers that.
