@@ -24,9 +24,9 @@ Input                                                   ``done_sweep``
 ======================================================  =============================================
 RTL                                                     BENCH PASS, DONE from 12 cycles after the
                                                         last beat, as before
-APB block copy: a core reset while ``done_ack`` is      BENCH FAIL, 77 errors, first
-high sets ABORT and clears DONE (outside the            ``STATUS 0000000c after 0000000a: the
-repository)                                             outcome changed``
+APB block copy: a core reset while ``done_ack`` is      BENCH FAIL, 77 errors, the first one
+high sets ABORT and clears DONE (outside the            "the outcome changed" from STATUS
+repository)                                             0000000a to 0000000c
 ======================================================  =============================================
 
 Both were run in the simulator in four states. In sign-off's Verilator build
