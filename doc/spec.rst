@@ -814,9 +814,11 @@ reset_sweep    START handshake: core reset in every core       ABORT exactly whe
                every core cycle from 16 before to 100 after
 done_sweep     completion handshake: core reset in every core  ABORT before the last beat, DONE or ABORT after
                cycle from one before the last dose beat to     it and, once DONE has won, DONE at every later
-               59 after it, then every 7 cycles to 122; APB    offset; after an APB reset all beats are sent
-               reset and both resets every 14 cycles from 14   and neither DONE nor irq is set; the next START
-               before to 112 after                             is always accepted
+               59 after it, then every 7 cycles to 122; APB    offset; STATUS polled from START through each
+               reset and both resets every 14 cycles from 14   core reset keeps the first DONE or ABORT that it
+               before to 112 after                             shows; after an APB reset all beats are sent
+                                                               and neither DONE nor irq is set; the next START
+                                                               is always accepted
 power_up       from the start state of the simulation: the     the first access after the APB reset waits,
                APB reset alone, then the core reset alone,     registers at reset values, STATUS 0 after the
                then both together in mid-traffic               core reset and after both, a swath after each
@@ -844,3 +846,22 @@ The Booth negate term of window ``111`` gives a digit of zero, whose
 complemented row and carry-in add up to zero modulo the product width. A
 mutant that drops the term therefore changes no product, and no run can
 show it.
+
+Six more mutants of the top's draw change nothing at the ports either:
+
+- A lost reset of the spine write broadcast's first stage (``east_inner``)
+  or of the tile's job ages (``age_q``). During a reset both registers
+  shift in zeros, because the stream that feeds them is cleared by the
+  reset's first edge. They are zero again after two and seven edges of
+  the reset, far fewer than its minimum length gives, and the stages after
+  them keep their reset.
+- A carry of the refill counter that its clear does not clear. It matters
+  only when the counter steps from row 63 in a clearing edge and the next
+  edge no longer clears. The refill has finished long before a swath ends,
+  and a reset clears the step in its first edge, so that never happens.
+- The spine column's clock enable held high (two mutants). The tiles'
+  clocks then run between swaths, where a tile has no jobs and writes
+  nothing. Only idle power changes, which only the idle power check can see.
+- The write packing's second load held high. It changes the tile's write
+  words only in cycles in which no bank takes them, because a bank writes a
+  tile word exactly when ``wr_valid`` is high.
