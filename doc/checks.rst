@@ -31,9 +31,9 @@ Floorplan           each level's placed database: die against the    specificati
                     and layers, scan chain count and balance
 ==================  ===============================================  =============  ===========================
 
-The release run (run record ``release_01``) ran every check below on the
-layout of commit 031aac4; its figures stand in that record and in the
-README. The results sections below record earlier runs, each naming its
+The second release run (run record ``release_02``) ran every check below
+on the layout of commit abc2bce, and every one passed; its figures stand in
+that record and in the README. The results sections below record earlier runs, each naming its
 commit.
 
 ``make checks`` runs the first three, the reset check on the RTL and on the

@@ -60,7 +60,7 @@ column names the test or run that covers each one.
      - The top's IR share leaves no margin with the banks at 3 mW each
      - medium
      - 0.4% in the tile, 1.6% at the top, top fed at the specification's bump sites
-     - sign-off ``ir`` at both levels (``signoff_tile_04``: 0.24% of 0.4%; ``signoff_top_02``: 0.87% on VDD and 0.95% on VSS of 1.6%, with each bank at 10.3 mW)
+     - sign-off ``ir`` at both levels (``signoff_tile_05``: 0.24% of 0.4%; ``signoff_top_03``: 0.87% on VDD and 0.95% on VSS of 1.6%, with each bank at 10.3 mW)
    * - DR10
      - A core reset lands after the core took START but before the APB block saw ``ack``; after the reset the core sees ``req`` high and runs a swath that the host was told had aborted
      - high

@@ -35,6 +35,8 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `signoff_tile_04`_     sign-off      +14.7     0            +7.7    n/a        0      4,805
 `signoff_top_02`_      sign-off      +19.0     0            +7.8    n/a        0      93,747
 `route_top_08`_        final         +19.2     0            +10.0   6 tracks   0      93,739
+`signoff_tile_05`_     sign-off      +14.7     0            +7.7    n/a        0      4,805
+`signoff_top_03`_      sign-off      +20.6     0            +5.7    n/a        0      93,739
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -58,14 +60,16 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _route_top_06: route_top_06.rst
 .. _route_top_07: route_top_07.rst
 .. _route_top_08: route_top_08.rst
+.. _signoff_tile_05: signoff_tile_05.rst
+.. _signoff_top_03: signoff_top_03.rst
 .. _signoff_tile_04: signoff_tile_04.rst
 .. _signoff_top_02: signoff_top_02.rst
 
 Other records: `synth_lanes`_ (lane count from the first synthesis),
 `slices_01`_ (the tile's slice plan with its update pipeline), `ir_top_01`_
 (the top's power grid, derived and tried), `bench_02`_ (named runs and
-mutants of the bench), `release_01`_ (the release run, ``make signoff``
-from a clean checkout) and `bench_03`_ (the completion outcome check, the
+mutants of the bench), `release_01`_ and `release_02`_ (the release runs,
+``make signoff`` from a clean checkout) and `bench_03`_ (the completion outcome check, the
 top's surviving mutants traced to the ports, scan shift after idle).
 
 .. _synth_lanes: synth_lanes.rst
@@ -74,3 +78,4 @@ top's surviving mutants traced to the ports, scan shift after idle).
 .. _bench_02: bench_02.rst
 .. _bench_03: bench_03.rst
 .. _release_01: release_01.rst
+.. _release_02: release_02.rst

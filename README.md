@@ -14,14 +14,16 @@ The routed top (474.660 x 318.060 um), drawn by `make images` from its GDS:
 the twelve tiles in two rows, the 24 banks beside the spine, and the M9
 supply straps.
 
-**Both levels are signed off.** In the release run `release_01` (`make
-signoff` on a clean clone of commit 031aac4), the whole sign-off run ends in
-SIGNOFF PASS at the tile ([runs/signoff_tile_04.rst](runs/signoff_tile_04.rst))
-and then at the top on the same tile GDS
-([runs/signoff_top_02.rst](runs/signoff_top_02.rst)). Of the project's own
-15 checks, 14 pass and one fails: five of the 24 banks are clocked outside
-the specification's 60 to 100 ps lead over their registers at SS (50.2 to
-107.7 ps). That miss stays open (see Status).
+**Both levels are signed off, and every own check passes.** In the release
+run `release_02` (`make signoff` on a clean clone of commit abc2bce), the
+whole sign-off run ends in SIGNOFF PASS at the tile
+([runs/signoff_tile_05.rst](runs/signoff_tile_05.rst)) and then at the top
+on the same tile GDS ([runs/signoff_top_03.rst](runs/signoff_top_03.rst)),
+and all 15 of the project's own checks pass
+([runs/release_02.rst](runs/release_02.rst)). The banks now lead their
+registers by 69.7 to 87.7 ps at SS, inside the specification's 60 to 100 ps,
+since the ECO stage sets each bank's clock again on the routed wires
+([runs/route_top_08.rst](runs/route_top_08.rst)).
 
 **RTL freeze** is declared at commit c738550. The frozen outlines are
 69.066 x 95.850 um (6,620.0 um2) for the tile and 474.660 x 318.060 um
@@ -29,21 +31,23 @@ the specification's 60 to 100 ps lead over their registers at SS (50.2 to
 them; the floorplan stage keeps them and the floorplan check compares the
 die with them.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that follows the release run
-([runs/release_01.rst](runs/release_01.rst)), tagged `v1.0`. The run was made
-from commit 031aac4; later commits change documents and run records, and
-move the views' SDC copy into one shared script, after which the tile's views
-and the top's hand-off views came out byte for byte the same.
+Release 1.1 is the commit that follows the second release run
+([runs/release_02.rst](runs/release_02.rst)), tagged `v1.1`. The run was
+made from commit abc2bce. Later commits merge one procedure of the bank
+clock script (the top's ECO then gave the same DEF checksum), add the bench
+additions of [runs/bench_03.rst](runs/bench_03.rst) (a stricter
+`done_sweep`, the scan shift after idle) and change documents and run
+records. Release 1.0 (tag `v1.0`, run `release_01`) had the same layouts but
+for the top's bank clocks.
 
 - Signed off: `dpc_tile` and `dpc_top`, each by a whole `signoff run` that
   ends in SIGNOFF PASS, the top on the tile GDS of the same run. Nothing
   stands in `signoff/pending`, which is therefore absent.
-- Not met: the project's clock check across the hierarchy fails on the bank
-  clock lead at SS (five banks outside 60 to 100 ps). Hold and setup at the
-  bank pins pass in flat timing (+21.4 ps of hold at FF, +27.4 ps of setup
-  at SS).
+- Own checks: all 15 pass in the release run, the clock check across the
+  hierarchy included. The bench additions came after it and were run by
+  their own runs and by CI (see Building and testing).
 - Estimates: every timing figure of the top, its power and its IR drop rest
   on the bank macro's typical-only Liberty view (10% derate either way) and,
   in sign-off, on the tile's Liberty views. The IR drop takes each bank at
@@ -53,14 +57,14 @@ and the top's hand-off views came out byte for byte the same.
   command's own rule; at the tile on 36 of 70.
 - `lock` is not applicable in a clone without the locked limits beside it;
   in the project's workspace `signoff run --only lock` passes at both
-  levels on commit 031aac4.
+  levels.
 
 ## Targets and results
 
-Every figure below comes from the release run `release_01`: `make signoff` on
-a clean clone of commit 031aac4, whose layouts are those of run record
-[runs/route_top_07.rst](runs/route_top_07.rst). Later commits change no
-layout (see Release 1.0). Top timing rests on the tile's views and on the
+Every figure below comes from the release run `release_02`: `make signoff` on
+a clean clone of commit abc2bce, whose layouts are those of run record
+[runs/route_top_08.rst](runs/route_top_08.rst). Later commits change no
+layout (see Release 1.1). Top timing rests on the tile's views and on the
 typical-only bank view, so top figures are estimates (see
 [doc/integration.rst](doc/integration.rst), Estimates).
 
@@ -68,32 +72,32 @@ typical-only bank view, so top figures are estimates (see
 |---|---|---|---|
 | Band time (`bench_band_cycles`) | at most 1,536 cycles | 1,536 | sign-off `bench`, `goals` (top) |
 | Every dose against the reference model | all runs | every named run passes (16 of 16 items of the top's `bench` check) | sign-off `bench` |
-| Mutants caught, tile / top | 85%, control 70% | 29 of 30, 20 of 20 / 27 of 30, 16 of 20 | `signoff_tile_04`, `signoff_top_02` |
-| Coverage, lines and branches | 90% | tile 100% and 98.4%; top 99.4% and 98.7% | `signoff_tile_04`, `signoff_top_02` |
-| core_clk setup, tile / top, routed, SS | 0 ps | +14.7 ps / +19.0 ps | `signoff_tile_04`, `signoff_top_02` |
-| Hold, tile / top, routed, worst corner | 0 ps | +7.7 ps / +7.8 ps | `signoff_tile_04`, `signoff_top_02` |
-| Setup, top, shift and capture at SS | 0 ps | +475.3 ps | `signoff_top_02` |
-| Flat timing across the levels | 0 ps | func SS setup +8.5 ps, FF hold +7.9 ps; every mode passes | `make flat-timing`, `release_01` |
-| Clock insertion to tile flops, SS | at most 650 ps | 589.5 ps (top 360, tile 185) | `make check-clock-tree`, `release_01` |
-| Bank clock lead over registers, SS | 60 to 100 ps | 50.2 to 107.7 ps, 5 of 24 outside (**open**) | `make check-clock-tree`, `release_01` |
-| Port registers about their mean, SS | within 30 ps | bm 18.5 ps, dose 7.9 ps | `make check-clock-tree`, `release_01` |
-| Port skew (sign-off), top | at most 34 ps | 23.5 ps | `signoff_top_02` |
-| Static IR drop, tile | 0.4% | 0.24% | `signoff_tile_04` |
-| Static IR drop, top, VDD / VSS | 1.6% | 0.87% / 0.95% at the bump pads | `signoff_top_02` |
-| Power at the workload, TT | none | 445.7 mW with tiles and banks (estimate) | `signoff_top_02` |
-| Idle power against full load | at most 15% | 0.9% (2.65 of 280.3 mW, routed netlists) | `make check-idle-power`, `release_01` |
+| Mutants caught, tile / top | 85%, control 70% | 29 of 30, 20 of 20 / 27 of 30, 16 of 20 | `signoff_tile_05`, `signoff_top_03` |
+| Coverage, lines and branches | 90% | tile 100% and 98.4%; top 99.4% and 98.7% | `signoff_tile_05`, `signoff_top_03` |
+| core_clk setup, tile / top, routed, SS | 0 ps | +14.7 ps / +20.6 ps | `signoff_tile_05`, `signoff_top_03` |
+| Hold, tile / top, routed, worst corner | 0 ps | +7.7 ps / +5.7 ps | `signoff_tile_05`, `signoff_top_03` |
+| Setup, top, shift and capture at SS | 0 ps | +475.3 ps | `signoff_top_03` |
+| Flat timing across the levels | 0 ps | func SS setup +8.4 ps, FF hold +7.9 ps; every mode passes | `make flat-timing`, `release_02` |
+| Clock insertion to tile flops, SS | at most 650 ps | 589.5 ps (top 360, tile 185) | `make check-clock-tree`, `release_02` |
+| Bank clock lead over registers, SS | 60 to 100 ps | 69.7 to 87.7 ps (38.0 to 56.6 ps at FF) | `make check-clock-tree`, `release_02` |
+| Port registers about their mean, SS | within 30 ps | bm 15.2 ps, dose 6.1 ps | `make check-clock-tree`, `release_02` |
+| Port skew (sign-off), top | at most 34 ps | 23.8 ps | `signoff_top_03` |
+| Static IR drop, tile | 0.4% | 0.24% | `signoff_tile_05` |
+| Static IR drop, top, VDD / VSS | 1.6% | 0.87% / 0.95% at the bump pads | `signoff_top_03` |
+| Power at the workload, TT | none | 445.6 mW with tiles and banks (estimate) | `signoff_top_03` |
+| Idle power against full load | at most 15% | 0.9% (2.64 of 280.2 mW, routed netlists) | `make check-idle-power`, `release_02` |
 | Die area, tile / top | 6,620.0 / 150,970.4 um2 | 6,620.0 / 150,970.4 um2 | sign-off `goals` |
-| Router violations, DRC | 0 | 0 and 0 at both levels (top DRC on a fifth of its windows) | `signoff_tile_04`, `signoff_top_02` |
+| Router violations, DRC | 0 | 0 and 0 at both levels (top DRC on a fifth of its windows) | `signoff_tile_05`, `signoff_top_03` |
 | LVS (metal traced to cell pins), equivalence | clean, proved | pass at both levels | sign-off `lvs`, `equiv`; `make equiv` |
-| Crossings | every one synchronized or listed | 908 at the top, all pass | `signoff_top_02` |
-| Scan shift through every chain | exact | 16 tile chains, 4 + 192 top chains | `make check-scan`, `release_01` |
-| Tile cells (LANES = 4) | about 26,000; limit plans 52,000 | 27,982 synthesized | `signoff_tile_04` |
-| Top cells, own logic | about 30,000; limit plans 60,000 | 25,628 synthesized; 361,202 over both levels | `signoff_top_02` |
-| Utilization, tile / top | 68% / 62% | 68% / 62% | `make check_floorplan`, `release_01` |
-| Slice flops within one row of plan | all | all (`make dpc_tile_check_slices`) | `release_01` |
-| SLVT share, tile / top | at most 25% | 18.0% / 1.7% | `make check-vt`, `release_01` |
-| Hand-off views read back | every view | pass at both levels | `make handoff`, `release_01` |
-| Global route overflow, top | none before detailed routing | 6 tracks on 4 edges (**open**) | `route_top_07` |
+| Crossings | every one synchronized or listed | 916 in the top's items, all pass | `signoff_top_03` |
+| Scan shift through every chain | exact | 16 tile chains, 4 + 192 top chains | `make check-scan`, `release_02` |
+| Tile cells (LANES = 4) | about 26,000; limit plans 52,000 | 27,982 synthesized | `signoff_tile_05` |
+| Top cells, own logic | about 30,000; limit plans 60,000 | 25,628 synthesized; 361,202 over both levels | `signoff_top_03` |
+| Utilization, tile / top | 68% / 62% | 68% / 62% | `make check_floorplan`, `release_02` |
+| Slice flops within one row of plan | all | all (`make dpc_tile_check_slices`) | `release_02` |
+| SLVT share, tile / top | at most 25% | 18.0% / 1.7% | `make check-vt`, `release_02` |
+| Hand-off views read back | every view | pass at both levels | `make handoff`, `release_02` |
+| Global route overflow, top | none before detailed routing | 6 tracks on 4 edges (**open**) | `route_top_08` |
 
 ## Status
 
@@ -108,15 +112,12 @@ Closed:
 - The whole sign-off run at both levels (SIGNOFF PASS), from a clean
   checkout by `make signoff`.
 - The top's power grid (specification, Power grid; `runs/ir_top_01.rst`).
-- Own checks: floorplan, slices, scan shift, four-state reset, SLVT, idle
-  power on the routed netlists, flat timing, equivalence, the Booth proof
-  and the hand-off views.
+- Own checks: floorplan, slices, scan shift (also after an idle period),
+  four-state reset, SLVT, idle power on the routed netlists, flat timing,
+  the clock plan across the hierarchy (insertion, bank lead, port
+  registers), equivalence, the Booth proof and the hand-off views.
 
 Open:
-- Bank clock lead: five banks at 50.2, 102.7, 103.4, 106.2 and 107.7 ps
-  against 60 to 100 ps at SS. The gates are tapped at the clock tree stage,
-  and routing moves the leads by up to 16 ps; a cure needs the taps set
-  again on the routed clock nets ([runs/route_top_07.rst](runs/route_top_07.rst)).
 - Global routing ends with 6 tracks over on 4 gcell edges, two at the clock
   pins of tiles 6 and 7 under an M7 supply strap; detailed routing clears
   them, and the one trial of a keep-out made it worse
@@ -148,9 +149,12 @@ routing, the ECO stage and GDS with the route check in every mode, the
 floorplan, scan and slice checks, sign-off's early run on each placed
 database, the project's own reset, SLVT, idle-power and scan shift checks,
 and the equivalence proofs of the last netlists and of the Booth mutant.
-It runs in three lanes side by side at a pinned 15 threads. `.ci/run` calls
-it on a clean clone; it passed in 15 minutes (908 s) on a clean clone of
-commit c68dd3a with an empty `HOME` on this machine (15 cores).
+It also runs the scan shift after an idle period. It runs in three lanes
+side by side at a pinned 15 threads. `.ci/run` calls it on a clean clone; it
+passed in 22 minutes (1,347 s) on a clean clone of commit a8a502f with an
+empty `HOME` on this machine (15 cores), with the DEF checksums of the
+release run at both levels. The ECO's bank clock trials add about 9 minutes
+to the layout lane.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole `signoff run` at each level (the tile first, recording each level's
