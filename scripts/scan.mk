@@ -23,22 +23,18 @@ check-scan-tile: $(SCAN_TILE_NETLIST) $(SCAN_TILE_REPORT)
 	  -report $(SCAN_TILE_REPORT) -chains $(SCAN_TILE_CHAINS) \
 	  -timeout $(SCAN_TIMEOUT) -out $(SCAN_OUT)/dpc_tile
 
+SCAN_TOP_RUN = tclsh scripts/check_scan_shift.tcl -level dpc_top -sim '$(SCAN_SIM)' -top dpc_top_scan_tb \
+  -kit_models '$(SCAN_KIT_MODELS)' -models models/fakeregfile_128x64.v \
+  -netlists '$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)' \
+  -harness 'tests/scan/scan_shift_check.sv tests/scan/dpc_top_scan_tb.sv' \
+  -report $(SCAN_TOP_REPORT) -chains $(SCAN_TOP_CHAINS) \
+  -tile_report $(SCAN_TILE_REPORT) -tile_chains $(SCAN_TILE_CHAINS) -tiles $(SCAN_TILES) \
+  -timeout $(SCAN_TIMEOUT)
+
 check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_REPORT) $(SCAN_TILE_REPORT)
-	tclsh scripts/check_scan_shift.tcl -level dpc_top -sim '$(SCAN_SIM)' -top dpc_top_scan_tb \
-	  -kit_models '$(SCAN_KIT_MODELS)' -models models/fakeregfile_128x64.v \
-	  -netlists '$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)' \
-	  -harness 'tests/scan/scan_shift_check.sv tests/scan/dpc_top_scan_tb.sv' \
-	  -report $(SCAN_TOP_REPORT) -chains $(SCAN_TOP_CHAINS) \
-	  -tile_report $(SCAN_TILE_REPORT) -tile_chains $(SCAN_TILE_CHAINS) -tiles $(SCAN_TILES) \
-	  -timeout $(SCAN_TIMEOUT) -out $(SCAN_OUT)/dpc_top
+	$(SCAN_TOP_RUN) -out $(SCAN_OUT)/dpc_top
 
 # The same after both resets and 2 us of idle in func mode, when every clock
 # gate's own enable is low and only scan_mode opens it.
 check-scan-top-idle: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_REPORT) $(SCAN_TILE_REPORT)
-	tclsh scripts/check_scan_shift.tcl -level dpc_top -sim '$(SCAN_SIM)' -top dpc_top_scan_tb \
-	  -kit_models '$(SCAN_KIT_MODELS)' -models models/fakeregfile_128x64.v \
-	  -netlists '$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)' \
-	  -harness 'tests/scan/scan_shift_check.sv tests/scan/dpc_top_scan_tb.sv' \
-	  -report $(SCAN_TOP_REPORT) -chains $(SCAN_TOP_CHAINS) \
-	  -tile_report $(SCAN_TILE_REPORT) -tile_chains $(SCAN_TILE_CHAINS) -tiles $(SCAN_TILES) \
-	  -plusargs +idle_ns=2000 -timeout $(SCAN_TIMEOUT) -out $(SCAN_OUT)/dpc_top_idle
+	$(SCAN_TOP_RUN) -plusargs +idle_ns=2000 -out $(SCAN_OUT)/dpc_top_idle
