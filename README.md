@@ -130,9 +130,15 @@ Open:
   `load_word1`, 104), all above the bars. None of the six changes anything
   at the ports ([runs/bench_03.rst](runs/bench_03.rst)). The sequencer's row
   counter reaches its band bit 14 only after 16,384 bands, which no run
-  affords. The RTL
-  assertions of the sequencer and the banks fire from an unreset start, so
-  `power_up` switches them off until reset.
+  affords. The RTL assertions of the sequencer and the banks fire from an
+  unreset start, so `power_up` switches them off until reset. The scan
+  shift after idle starts from both resets and 2 us of idle, not from the
+  end of a swath.
+- The ECO stage reads a tile register that drives a bank at its tile's
+  clock pin plus a fixed 178 ps (the mean tile share of the flat clock
+  check), since the top sees the tiles through their timing views. On the
+  release layout it agreed with the flat check within 2.5 ps by bank, but
+  the figure must be measured again if the tile's clock tree changes.
 - The hand-off model's port slack differs from the block's own reading by
   up to 50 ps (the check's tolerance), because the model counts from the
   mean arrival and the block from one register near it.
