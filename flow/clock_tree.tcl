@@ -18,9 +18,13 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# Where blocks cover much of the core, the builder's default gives every
+# level of the tree double spacing, the nets into the tiles' clock pins too,
+# and global routing then overflows at those pins under the M7 straps. The
+# upper half of the tree keeps the rule.
 set_routing_layers -clock $clock_layers
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones
+clock_tree_synthesis -max_skew $clock_max_skew -no_gate_clones -apply_ndr half
 
 # SMALL GATED CLOCKS
 # The builder may leave a gate of ten registers or fewer driving its sinks
