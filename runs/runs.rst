@@ -37,6 +37,7 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `route_top_08`_        final         +19.2     0            +10.0   6 tracks   0      93,739
 `signoff_tile_05`_     sign-off      +14.7     0            +7.7    n/a        0      4,805
 `signoff_top_03`_      sign-off      +20.6     0            +5.7    n/a        0      93,739
+`route_top_09`_        final         +32.1     0            +9.3    0          0      93,671
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -62,6 +63,7 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _route_top_08: route_top_08.rst
 .. _signoff_tile_05: signoff_tile_05.rst
 .. _signoff_top_03: signoff_top_03.rst
+.. _route_top_09: route_top_09.rst
 .. _signoff_tile_04: signoff_tile_04.rst
 .. _signoff_top_02: signoff_top_02.rst
 

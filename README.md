@@ -118,10 +118,12 @@ Closed:
   registers), equivalence, the Booth proof and the hand-off views.
 
 Open:
-- Global routing ends with 6 tracks over on 4 gcell edges, two at the clock
-  pins of tiles 6 and 7 under an M7 supply strap; detailed routing clears
-  them, and the one trial of a keep-out made it worse
-  ([runs/route_top_06.rst](runs/route_top_06.rst)).
+- Global route overflow at the top: commit c780a7c removes it at its
+  cause, the double-spacing rule that the tree builder gave the nets into
+  the tiles' clock pins ([runs/route_top_09.rst](runs/route_top_09.rst)).
+  That commit changes the top's layout after release 1.1, so the figures
+  above are not yet those of its layout; its whole sign-off is the release
+  run `release_03`.
 - Known weaknesses of the bench: at the top two mutants of the whole draw
   survive besides the Booth term (a spine write register's reset, mutant 0,
   and the spine column clock enable's reset term, 17), and four of the
