@@ -31,8 +31,8 @@ Floorplan           each level's placed database: die against the    specificati
                     and layers, scan chain count and balance
 ==================  ===============================================  =============  ===========================
 
-The second release run (run record ``release_02``) ran every check below
-on the layout of commit abc2bce, and every one passed; its figures stand in
+The third release run (run record ``release_03``) ran every check below
+on the layout of commit be525c2, and every one passed; its figures stand in
 that record and in the README. The results sections below record earlier runs, each naming its
 commit.
 

@@ -55,12 +55,12 @@ column names the test or run that covers each one.
      - Banks clocked with the registers put about 30 ps of hold shortfall on each of 1,920 bank inputs at FF
      - medium
      - Bank clock pins run 60 to 100 ps ahead of the registers
-     - bank lead and hold at the bank pins in flat timing (``route_top_08``: lead 69.7 to 87.7 ps at SS and 38.0 to 56.6 ps at FF, each bank set again on the routed wires; bank pin hold +21.4 ps at FF)
+     - bank lead and hold at the bank pins in flat timing (``release_03``: lead 72.2 to 87.0 ps at SS and 37.7 to 58.8 ps at FF, each bank set again on the routed wires; bank pin hold +21.8 ps at FF)
    * - DR9
      - The top's IR share leaves no margin with the banks at 3 mW each
      - medium
      - 0.4% in the tile, 1.6% at the top, top fed at the specification's bump sites
-     - sign-off ``ir`` at both levels (``signoff_tile_05``: 0.24% of 0.4%; ``signoff_top_03``: 0.87% on VDD and 0.95% on VSS of 1.6%, with each bank at 10.3 mW)
+     - sign-off ``ir`` at both levels (``signoff_tile_06``: 0.24% of 0.4%; ``signoff_top_04``: 0.87% on VDD and 0.95% on VSS of 1.6%, with each bank at 10.3 mW)
    * - DR10
      - A core reset lands after the core took START but before the APB block saw ``ack``; after the reset the core sees ``req`` high and runs a swath that the host was told had aborted
      - high

@@ -7,8 +7,8 @@ ports, registers and beat formats are in the interface description, the
 timing budgets and the floorplan in the specification.
 
 Figures named "hand-off run" come from ``make handoff`` on the layout of
-commit abc2bce (run record ``route_top_08``) in the release run
-``release_02``, from a clean checkout. Every
+commit be525c2 (run record ``route_top_09``) in the release run
+``release_03``, from a clean checkout. Every
 timing figure of the top rests on the typical-only bank view and on the
 tile's views, so all of them are estimates (see Estimates below).
 
@@ -69,9 +69,9 @@ hold every bump pad at the nominal supply. None of the 2% is left for them.
 =================  =======  ==============================  ===================
 Level              Limit    Measured                        Run
 =================  =======  ==============================  ===================
-tile               0.4%     0.24% (VSS; VDD 0.23%)          ``signoff_tile_05``
-top, VDD           1.6%     0.87%                           ``signoff_top_03``
-top, VSS           1.6%     0.95%                           ``signoff_top_03``
+tile               0.4%     0.24% (VSS; VDD 0.23%)          ``signoff_tile_06``
+top, VDD           1.6%     0.87%                           ``signoff_top_04``
+top, VSS           1.6%     0.95%                           ``signoff_top_04``
 =================  =======  ==============================  ===================
 
 The drop analysis takes each bank at 10.3 mW (its Liberty's 7.3 mW at the
@@ -95,16 +95,16 @@ the chip balances to:
 ==============  ========  ========  ========
 Clock           SS (ps)   TT (ps)   FF (ps)
 ==============  ========  ========  ========
-``core_clk``    523.8     370.5     282.7
-``apb_clk``     218.9     151.2     112.4
+``core_clk``    526.4     372.3     283.9
+``apb_clk``     220.1     151.9     113.0
 ==============  ========  ========  ========
 
 These are the hand-off run's figures, with the SDC's driving cell at the
-clock pin. The insertion to the tile registers is 589.5 ps at SS and
-327.0 ps at FF against the 650 ps limit, and the banks lead the registers by
-69.7 to 87.7 ps at SS against the specification's 60 to 100 ps, and 38.0 to
-56.6 ps at FF (``make check-clock-tree``, ``release_02``). Hold at the bank
-pins is met at FF with +21.4 ps in flat timing.
+clock pin. The insertion to the tile registers is 588.9 ps at SS and
+326.4 ps at FF against the 650 ps limit, and the banks lead the registers by
+72.2 to 87.0 ps at SS against the specification's 60 to 100 ps, and 37.7 to
+58.8 ps at FF (``make check-clock-tree``, ``release_03``). Hold at the bank
+pins is met at FF with +21.8 ps in flat timing.
 
 In test mode (``scan_mode = 1``) the APB block runs on ``core_clk``, and the
 tests shift at 5 ns. ``scan_mode`` and ``scan_en`` are static in functional
@@ -140,9 +140,9 @@ run (worst port of each corner, setup and hold):
 ======  ==========  ==========
 Corner  Setup (ps)  Hold (ps)
 ======  ==========  ==========
-SS      +19.9       +74.5
-TT      +108.3      +53.0
-FF      +158.3      +35.8
+SS      +36.7       +63.9
+TT      +117.8      +44.6
+FF      +161.9      +33.1
 ======  ==========  ==========
 
 The block's own reading of the same ports differs from the model's by less
@@ -185,11 +185,11 @@ sequence of its own:
   sequencer's control state and the top's trunk still need them.
 - Write the next START when the next swath is due. The gates reopen on it.
 
-A reset also opens every gate while it lasts. Idle power is 2.64 mW, 0.9%
+A reset also opens every gate while it lasts. Idle power is 2.65 mW, 0.9%
 of the 280.2 mW at full load against the 15% limit, measured on the routed
 netlists of the top and the twelve tiles with their clock trees and
 extracted parasitics, from the RTL runs' activity (``check-idle-power``,
-``release_02``).
+``release_03``).
 
 Resets
 ------
@@ -225,7 +225,7 @@ Shift runs with ``scan_mode`` and ``scan_en`` high, capture with
 ``scan_mode`` high and ``scan_en`` low, both at 5 ns. Every scan flop inverts,
 because the kit's scan flops have only an inverted output, so a chain of odd
 length returns its pattern inverted. The chain lengths come from the
-stitching report of the abc2bce layout and are checked by the scan shift
+stitching report of the be525c2 layout and are checked by the scan shift
 simulation (Own checks). The stitching orders the chains anew on every run
 of the flow, so test patterns must come from the hand-off netlist of the
 same run.
@@ -293,10 +293,10 @@ Check                    Result
 =======================  ==============================================================
 top LEF and Liberty      pass at SS, TT and FF, 612 of 612 pins on their edges, 73
                          VDD and 74 VSS straps on M9, 596 ports within their budgets
-top design read back     pass, ``func`` setup +18.46 ps and hold +30.83 ps at SS as
-                         in the views' session, ``shift`` and ``capture`` +395.6 ps
+top design read back     pass, ``func`` setup +32.08 ps and hold +26.86 ps at SS as
+                         in the views' session, ``shift`` and ``capture`` +372.6 ps
 tile design read back    pass, ``func`` setup +9.56 ps, ``shift`` +2,244.4 ps
-supply netlists          pass, 209,605 instances at the top and 52,341 in the tile
+supply netlists          pass, 207,970 instances at the top and 52,341 in the tile
 GDS                      pass at both levels
 =======================  ==============================================================
 
@@ -304,7 +304,7 @@ The 10 APB inputs that the block never reads (``apb_paddr[1:0]`` and
 ``apb_pwdata[31:24]``) are listed apart and not failed, because they end no
 path.
 
-We fed the checks these bad inputs, made from copies of the views:
+The checks were given these bad inputs, made from copies of the views:
 
 ====================================================  =====================================================
 Bad input                                             Result
@@ -334,7 +334,7 @@ therefore estimates:
 - every timing figure of the top, in sign-off, in flat timing and in the
   top's hand-off views (port slacks, clock arrivals, insertion and bank
   lead)
-- the top's power, and the IR drop at the top, which count each bank as
-  3 mW
+- the top's power, and the IR drop at the top, which counts each bank at
+  its Liberty's power and the 3 mW that the limits add
 
 The tile's own figures do not depend on the bank view.

@@ -618,10 +618,10 @@ own registers on the extracted wires. A gate outside 70 to 90 ps there takes
 a new tap, a delay buffer or another size of its clock buffer, whichever
 edit, tried on the routed design, brings it nearest 80 ps.
 
-The flat clock check of the final layout (run record ``route_top_08``)
-reads 590 ps of insertion at SS, 360 ps of it in the top and 185 ps in the
-tile. The banks lead their registers by 69.7 to 87.7 ps at SS and 38.0 to
-56.6 ps at FF.
+The flat clock check of the final layout (release run ``release_03``, on
+the layout of run record ``route_top_09``) reads 589 ps of insertion at SS,
+360 ps of it in the top and 185 ps in the tile. The banks lead their
+registers by 72.2 to 87.0 ps at SS and 37.7 to 58.8 ps at FF.
 
 Port budgets
 ------------

@@ -38,6 +38,8 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `signoff_tile_05`_     sign-off      +14.7     0            +7.7    n/a        0      4,805
 `signoff_top_03`_      sign-off      +20.6     0            +5.7    n/a        0      93,739
 `route_top_09`_        final         +32.1     0            +9.3    0          0      93,671
+`signoff_tile_06`_     sign-off      +14.7     0            +7.7    n/a        0      4,805
+`signoff_top_04`_      sign-off      +35.4     0            +8.3    n/a        0      93,671
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -64,13 +66,15 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _signoff_tile_05: signoff_tile_05.rst
 .. _signoff_top_03: signoff_top_03.rst
 .. _route_top_09: route_top_09.rst
+.. _signoff_tile_06: signoff_tile_06.rst
+.. _signoff_top_04: signoff_top_04.rst
 .. _signoff_tile_04: signoff_tile_04.rst
 .. _signoff_top_02: signoff_top_02.rst
 
 Other records: `synth_lanes`_ (lane count from the first synthesis),
 `slices_01`_ (the tile's slice plan with its update pipeline), `ir_top_01`_
 (the top's power grid, derived and tried), `bench_02`_ (named runs and
-mutants of the bench), `release_01`_ and `release_02`_ (the release runs,
+mutants of the bench), `release_01`_, `release_02`_ and `release_03`_ (the release runs,
 ``make signoff`` from a clean checkout) and `bench_03`_ (the completion outcome check, the
 top's surviving mutants traced to the ports, scan shift after idle).
 
@@ -81,3 +85,4 @@ top's surviving mutants traced to the ports, scan shift after idle).
 .. _bench_03: bench_03.rst
 .. _release_01: release_01.rst
 .. _release_02: release_02.rst
+.. _release_03: release_03.rst

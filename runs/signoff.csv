@@ -19,16 +19,16 @@ dpc_top,bench_idle_end_ns,3586.31
 dpc_top,bench_idle_start_ns,1586.31
 dpc_top,bench_steady_end_ns,3592.88
 dpc_top,bench_steady_start_ns,2548.4
-dpc_top,cell_area_um2,7273.01
+dpc_top,cell_area_um2,7205.07
 dpc_top,core_area_um2,55368.4
 dpc_top,die_area_um2,150970
 dpc_top,excepted_endpoints,216
 dpc_top,exceptions,14
-dpc_top,hold_slack_ns,0.005692
+dpc_top,hold_slack_ns,0.008271
 dpc_top,max_delays_ns,10.68
 dpc_top,period_ns,0.68
-dpc_top,power_mw,445.65
-dpc_top,setup_slack_ns,0.020646
+dpc_top,power_mw,445.612
+dpc_top,setup_slack_ns,0.035398
 dpc_top,synth_cells,25628
 dpc_top,timed_endpoints,77233
-dpc_top,wire_length_um,596056
+dpc_top,wire_length_um,594176

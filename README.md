@@ -15,15 +15,17 @@ the twelve tiles in two rows, the 24 banks beside the spine, and the M9
 supply straps.
 
 **Both levels are signed off, and every own check passes.** In the release
-run `release_02` (`make signoff` on a clean clone of commit abc2bce), the
+run `release_03` (`make signoff` on a clean clone of commit be525c2), the
 whole sign-off run ends in SIGNOFF PASS at the tile
-([runs/signoff_tile_05.rst](runs/signoff_tile_05.rst)) and then at the top
-on the same tile GDS ([runs/signoff_top_03.rst](runs/signoff_top_03.rst)),
+([runs/signoff_tile_06.rst](runs/signoff_tile_06.rst)) and then at the top
+on the same tile GDS ([runs/signoff_top_04.rst](runs/signoff_top_04.rst)),
 and all 15 of the project's own checks pass
-([runs/release_02.rst](runs/release_02.rst)). The banks now lead their
-registers by 69.7 to 87.7 ps at SS, inside the specification's 60 to 100 ps,
-since the ECO stage sets each bank's clock again on the routed wires
-([runs/route_top_08.rst](runs/route_top_08.rst)).
+([runs/release_03.rst](runs/release_03.rst)). The top's global route now
+ends with no overflow, since the clock tree keeps its double-spacing rule
+off the nets into the tiles' clock pins
+([runs/route_top_09.rst](runs/route_top_09.rst)), and the banks lead their
+registers by 72.2 to 87.0 ps at SS, inside the specification's 60 to
+100 ps.
 
 **RTL freeze** is declared at commit c738550. The frozen outlines are
 69.066 x 95.850 um (6,620.0 um2) for the tile and 474.660 x 318.060 um
@@ -31,23 +33,22 @@ since the ECO stage sets each bank's clock again on the routed wires
 them; the floorplan stage keeps them and the floorplan check compares the
 die with them.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit that follows the second release run
-([runs/release_02.rst](runs/release_02.rst)), tagged `v1.1`. The run was
-made from commit abc2bce. Later commits merge one procedure of the bank
-clock script (the top's ECO then gave the same DEF checksum), add the bench
-additions of [runs/bench_03.rst](runs/bench_03.rst) (a stricter
-`done_sweep`, the scan shift after idle) and change documents and run
-records. Release 1.0 (tag `v1.0`, run `release_01`) had the same layouts but
-for the top's bank clocks.
+Release 1.2 is the commit that follows the third release run
+([runs/release_03.rst](runs/release_03.rst)), tagged `v1.2`. The run was
+made from commit be525c2; later commits add its run records and change
+documents only. Release 1.1 (tag `v1.1`, run `release_02`) had the same tile
+layout and a top whose clock tree gave double spacing to the nets into the
+tiles' clock pins, which left 6 tracks of global-route overflow for the
+detailed router to clear. Release 1.0 (tag `v1.0`, run `release_01`) had,
+besides, the bank clocks set only at the clock tree stage.
 
 - Signed off: `dpc_tile` and `dpc_top`, each by a whole `signoff run` that
   ends in SIGNOFF PASS, the top on the tile GDS of the same run. Nothing
   stands in `signoff/pending`, which is therefore absent.
 - Own checks: all 15 pass in the release run, the clock check across the
-  hierarchy included. The bench additions came after it and were run by
-  their own runs and by CI (see Building and testing).
+  hierarchy and the scan shift after an idle period included.
 - Estimates: every timing figure of the top, its power and its IR drop rest
   on the bank macro's typical-only Liberty view (10% derate either way) and,
   in sign-off, on the tile's Liberty views. The IR drop takes each bank at
@@ -61,10 +62,10 @@ for the top's bank clocks.
 
 ## Targets and results
 
-Every figure below comes from the release run `release_02`: `make signoff` on
-a clean clone of commit abc2bce, whose layouts are those of run record
-[runs/route_top_08.rst](runs/route_top_08.rst). Later commits change no
-layout (see Release 1.1). Top timing rests on the tile's views and on the
+Every figure below comes from the release run `release_03`: `make signoff` on
+a clean clone of commit be525c2, whose layouts are those of run record
+[runs/route_top_09.rst](runs/route_top_09.rst). Later commits change no
+layout (see Release 1.2). Top timing rests on the tile's views and on the
 typical-only bank view, so top figures are estimates (see
 [doc/integration.rst](doc/integration.rst), Estimates).
 
@@ -72,32 +73,32 @@ typical-only bank view, so top figures are estimates (see
 |---|---|---|---|
 | Band time (`bench_band_cycles`) | at most 1,536 cycles | 1,536 | sign-off `bench`, `goals` (top) |
 | Every dose against the reference model | all runs | every named run passes (16 of 16 items of the top's `bench` check) | sign-off `bench` |
-| Mutants caught, tile / top | 85%, control 70% | 29 of 30, 20 of 20 / 27 of 30, 16 of 20 | `signoff_tile_05`, `signoff_top_03` |
-| Coverage, lines and branches | 90% | tile 100% and 98.4%; top 99.4% and 98.7% | `signoff_tile_05`, `signoff_top_03` |
-| core_clk setup, tile / top, routed, SS | 0 ps | +14.7 ps / +20.6 ps | `signoff_tile_05`, `signoff_top_03` |
-| Hold, tile / top, routed, worst corner | 0 ps | +7.7 ps / +5.7 ps | `signoff_tile_05`, `signoff_top_03` |
-| Setup, top, shift and capture at SS | 0 ps | +475.3 ps | `signoff_top_03` |
-| Flat timing across the levels | 0 ps | func SS setup +8.4 ps, FF hold +7.9 ps; every mode passes | `make flat-timing`, `release_02` |
-| Clock insertion to tile flops, SS | at most 650 ps | 589.5 ps (top 360, tile 185) | `make check-clock-tree`, `release_02` |
-| Bank clock lead over registers, SS | 60 to 100 ps | 69.7 to 87.7 ps (38.0 to 56.6 ps at FF) | `make check-clock-tree`, `release_02` |
-| Port registers about their mean, SS | within 30 ps | bm 15.2 ps, dose 6.1 ps | `make check-clock-tree`, `release_02` |
-| Port skew (sign-off), top | at most 34 ps | 23.8 ps | `signoff_top_03` |
-| Static IR drop, tile | 0.4% | 0.24% | `signoff_tile_05` |
-| Static IR drop, top, VDD / VSS | 1.6% | 0.87% / 0.95% at the bump pads | `signoff_top_03` |
-| Power at the workload, TT | none | 445.6 mW with tiles and banks (estimate) | `signoff_top_03` |
-| Idle power against full load | at most 15% | 0.9% (2.64 of 280.2 mW, routed netlists) | `make check-idle-power`, `release_02` |
+| Mutants caught, tile / top | 85%, control 70% | 29 of 30, 20 of 20 / 27 of 30, 16 of 20 | `signoff_tile_06`, `signoff_top_04` |
+| Coverage, lines and branches | 90% | tile 100% and 98.4%; top 99.4% and 98.7% | `signoff_tile_06`, `signoff_top_04` |
+| core_clk setup, tile / top, routed, SS | 0 ps | +14.7 ps / +35.4 ps | `signoff_tile_06`, `signoff_top_04` |
+| Hold, tile / top, routed, worst corner | 0 ps | +7.7 ps / +8.3 ps | `signoff_tile_06`, `signoff_top_04` |
+| Setup, top, shift and capture at SS | 0 ps | +449.2 ps | `signoff_top_04` |
+| Flat timing across the levels | 0 ps | func SS setup +9.6 ps, FF hold +7.9 ps; every mode passes | `make flat-timing`, `release_03` |
+| Clock insertion to tile flops, SS | at most 650 ps | 588.9 ps (top 359.7, tile 185.0) | `make check-clock-tree`, `release_03` |
+| Bank clock lead over registers, SS | 60 to 100 ps | 72.2 to 87.0 ps (37.7 to 58.8 ps at FF) | `make check-clock-tree`, `release_03` |
+| Port registers about their mean, SS | within 30 ps | bm 20.5 ps, dose 5.8 ps | `make check-clock-tree`, `release_03` |
+| Port skew (sign-off), top | at most 34 ps | 22.8 ps | `signoff_top_04` |
+| Static IR drop, tile | 0.4% | 0.24% | `signoff_tile_06` |
+| Static IR drop, top, VDD / VSS | 1.6% | 0.87% / 0.95% at the bump pads | `signoff_top_04` |
+| Power at the workload, TT | none | 445.6 mW with tiles and banks (estimate) | `signoff_top_04` |
+| Idle power against full load | at most 15% | 0.9% (2.65 of 280.2 mW, routed netlists) | `make check-idle-power`, `release_03` |
 | Die area, tile / top | 6,620.0 / 150,970.4 um2 | 6,620.0 / 150,970.4 um2 | sign-off `goals` |
-| Router violations, DRC | 0 | 0 and 0 at both levels (top DRC on a fifth of its windows) | `signoff_tile_05`, `signoff_top_03` |
+| Router violations, DRC | 0 | 0 and 0 at both levels (top DRC on a fifth of its windows) | `signoff_tile_06`, `signoff_top_04` |
 | LVS (metal traced to cell pins), equivalence | clean, proved | pass at both levels | sign-off `lvs`, `equiv`; `make equiv` |
-| Crossings | every one synchronized or listed | 916 in the top's items, all pass | `signoff_top_03` |
-| Scan shift through every chain | exact | 16 tile chains, 4 + 192 top chains | `make check-scan`, `release_02` |
-| Tile cells (LANES = 4) | about 26,000; limit plans 52,000 | 27,982 synthesized | `signoff_tile_05` |
-| Top cells, own logic | about 30,000; limit plans 60,000 | 25,628 synthesized; 361,202 over both levels | `signoff_top_03` |
-| Utilization, tile / top | 68% / 62% | 68% / 62% | `make check_floorplan`, `release_02` |
-| Slice flops within one row of plan | all | all (`make dpc_tile_check_slices`) | `release_02` |
-| SLVT share, tile / top | at most 25% | 18.0% / 1.7% | `make check-vt`, `release_02` |
-| Hand-off views read back | every view | pass at both levels | `make handoff`, `release_02` |
-| Global route overflow, top | none before detailed routing | 6 tracks on 4 edges (**open**) | `route_top_08` |
+| Crossings | every one synchronized or listed | 916 in the top's items, all pass | `signoff_top_04` |
+| Scan shift through every chain | exact | 16 tile chains, 4 + 192 top chains, also after idle | `make check-scan`, `release_03` |
+| Tile cells (LANES = 4) | about 26,000; limit plans 52,000 | 27,982 synthesized | `signoff_tile_06` |
+| Top cells, own logic | about 30,000; limit plans 60,000 | 25,628 synthesized; 361,202 over both levels | `signoff_top_04` |
+| Utilization, tile / top | 68% / 62% | 68% / 62% | `make check_floorplan`, `release_03` |
+| Slice flops within one row of plan | all | all (`make dpc_tile_check_slices`) | `release_03` |
+| SLVT share, tile / top | at most 25% | 18.0% / 1.5% | `make check-vt`, `release_03` |
+| Hand-off views read back | every view | pass at both levels | `make handoff`, `release_03` |
+| Global route overflow, top | none before detailed routing | none | `route_top_09`, `release_03` |
 
 ## Status
 
@@ -112,18 +113,14 @@ Closed:
 - The whole sign-off run at both levels (SIGNOFF PASS), from a clean
   checkout by `make signoff`.
 - The top's power grid (specification, Power grid; `runs/ir_top_01.rst`).
+- Global routing of the top with no overflow before detailed routing
+  (`runs/route_top_09.rst`).
 - Own checks: floorplan, slices, scan shift (also after an idle period),
   four-state reset, SLVT, idle power on the routed netlists, flat timing,
   the clock plan across the hierarchy (insertion, bank lead, port
   registers), equivalence, the Booth proof and the hand-off views.
 
 Open:
-- Global route overflow at the top: commit c780a7c removes it at its
-  cause, the double-spacing rule that the tree builder gave the nets into
-  the tiles' clock pins ([runs/route_top_09.rst](runs/route_top_09.rst)).
-  That commit changes the top's layout after release 1.1, so the figures
-  above are not yet those of its layout; its whole sign-off is the release
-  run `release_03`.
 - Known weaknesses of the bench: at the top two mutants of the whole draw
   survive besides the Booth term (a spine write register's reset, mutant 0,
   and the spine column clock enable's reset term, 17), and four of the
