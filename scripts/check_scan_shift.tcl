@@ -163,7 +163,8 @@ set text [read $handle]
 close $handle
 
 # VERDICT
-# Every chain must report a pass, and the harness its summary line.
+# Every chain must report a pass, and the harness its summary line. A run
+# in func mode before the shift also reports its own lines and failures.
 set reported [regexp -all -line {^SCAN \S+\[\d+\] length} $text]
 set passed 0
 foreach {port lengths} $ports {
@@ -181,12 +182,18 @@ foreach line [split $text \n] {
   if {[regexp {^SCAN .*FAIL} $line] && $shown < 20} {
     puts $line
     incr shown
+  } elseif {[regexp {^SCAN swath } $line]} {
+    puts $line
   }
 }
+set func_failures [regexp -all -line {^SCAN (idle|swath) FAIL} $text]
 set total [llength $all_lengths]
 set summary "$total chains of [tcl::mathfunc::min {*}$all_lengths] to $longest flops, $cycles edges, $seconds s"
 if {$exit_code == 124 || $exit_code == 137} {
   fail "time-out after $option(-timeout) s (log $log)"
+}
+if {$func_failures > 0} {
+  fail "func mode failed before the shift ($func_failures FAIL lines), $passed of $total chains pass, $summary (log $log)"
 }
 if {$reported == 0} {
   puts [join [lrange [split [string trimright $text] \n] end-9 end] \n]

@@ -13,8 +13,8 @@ SCAN_TILES := 12
 SCAN_KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
-.PHONY: check-scan check-scan-tile check-scan-top check-scan-top-idle
-check-scan: check-scan-tile check-scan-top check-scan-top-idle
+.PHONY: check-scan check-scan-tile check-scan-top check-scan-top-idle check-scan-top-swath
+check-scan: check-scan-tile check-scan-top check-scan-top-idle check-scan-top-swath
 
 check-scan-tile: $(SCAN_TILE_NETLIST) $(SCAN_TILE_REPORT)
 	tclsh scripts/check_scan_shift.tcl -level dpc_tile -sim '$(SCAN_SIM)' -top dpc_tile_scan_tb \
@@ -38,3 +38,8 @@ check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_REPORT) $(SC
 # gate's own enable is low and only scan_mode opens it.
 check-scan-top-idle: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_REPORT) $(SCAN_TILE_REPORT)
 	$(SCAN_TOP_RUN) -plusargs +idle_ns=2000 -out $(SCAN_OUT)/dpc_top_idle
+
+# The same after a swath of one band and 2 us of idle, so that the enables
+# fall through the sequencer's own logic at the swath's end.
+check-scan-top-swath: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_REPORT) $(SCAN_TILE_REPORT)
+	$(SCAN_TOP_RUN) -plusargs '+swath_bands=1 +idle_ns=2000' -out $(SCAN_OUT)/dpc_top_swath
