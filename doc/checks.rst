@@ -183,14 +183,16 @@ Scan shift
 
 ``make check-scan`` shifts a pseudo-random pattern through every scan chain
 of the last netlists of the flow in shift mode (``scan_mode`` and ``scan_en``
-high, see the specification, Modes and scan). It has three parts:
+high, see the specification, Modes and scan). It has four parts:
 
 - ``make check-scan-tile`` runs the tile netlist alone, with its 16 chains;
 - ``make check-scan-top`` runs the top netlist with the tile netlist in all
   twelve tiles, so that one run covers the top's 4 chains and the 192 tile
   chains from ``scan_tile_in[16t + c]`` to ``scan_tile_out[16t + c]``;
 - ``make check-scan-top-idle`` runs the same netlists after an idle period
-  in func mode, which the design review's DR4 asks for.
+  in func mode, which the design review's DR4 asks for;
+- ``make check-scan-top-swath`` runs them after a swath of one band and an
+  idle period, so that the gate enables fall at the end of a swath.
 
 Each chain's length comes from the chain report that the stitching step
 writes for its level (``reports/scan_chains.txt`` in the level's layout
@@ -226,12 +228,25 @@ The harness then stops ``apb_clk``, makes the data inputs unknown, raises
 ``scan_mode`` and ``scan_en`` and shifts as above, so only ``scan_mode`` can
 open the gates.
 
+The swath run (``+swath_bands=1 +idle_ns=2000``) puts a swath of one band
+between the resets and the idle period, so the enables fall through the
+sequencer's own logic rather than in a reset. The harness runs the swath as
+the integration notes give it (Host sequence), with BANDS = 1 and the other
+registers at their reset values, and starts with IRQ_EN set. It offers the band's 192
+bitmap beats back to back and holds ``dose_ready`` high. At ``irq`` STATUS
+must read DONE alone, and 0 once DONE is written back. By DONE exactly 1,536
+dose beats (24 * 64 * BANDS) and 192 bitmap beats must have been taken, and
+none after it. The dose values are left to the testbench. Without ``irq``
+within four band times of START (3,072 ``apb_clk`` cycles) the run stops
+before the shift.
+
 The check fails on a wrong or unknown sample, a chain missing from a report,
 a chain count other than 16 or 4, a chain without its pass line in the log,
-a simulator error, and a run longer than ``SCAN_TIMEOUT`` (300 s). For the
-first four failed chains of each group, the harness also finds the input,
-length and inversion that the output does follow, so a swapped or shortened
-chain is named in the log.
+a simulator error, and a run longer than ``SCAN_TIMEOUT`` (300 s). The swath
+run also fails on PSLVERR and on an unknown ``bm_ready`` or ``dose_valid``
+after the resets. For the first four failed chains of each group, the harness
+also finds the input, length and inversion that the output does follow, so a
+swapped or shortened chain is named in the log.
 
 ``SCAN_TILE_NETLIST``, ``SCAN_TOP_NETLIST``, ``SCAN_TILE_REPORT`` and
 ``SCAN_TOP_REPORT`` choose other inputs, and ``SCAN_OUT`` the scratch folder
@@ -268,6 +283,14 @@ tile netlist without its ``endmodule``                FAIL: simulator exit 1 bef
 top run with ``SCAN_TIMEOUT=2``                       FAIL: time-out after 2 s
 idle run with ``scan_mode`` left low after the idle   FAIL: 196 of 196 chains, every sample unknown
 period (copy of the harness)
+swath run with ``dose_ready`` never asserted (copy    FAIL: no DONE within 3072 ``apb_clk`` cycles of
+of the harness)                                       START, 192 bitmap and 0 dose beats
+swath run that takes 1,535 dose beats and then holds  FAIL: no DONE within 3072 ``apb_clk`` cycles of
+``dose_ready`` low (copy of the harness)              START, 192 bitmap and 1535 dose beats
+swath run that leaves one dose beat uncounted (copy   FAIL: 1535 dose beats (1535 by DONE), expected
+of the harness)                                       1536, while all 196 chains pass
+swath run that does not clear DONE (copy of the       FAIL: STATUS reads ``00000002`` after DONE was
+harness)                                              cleared, ``irq`` 1 before the shift
 ====================================================  ====================================================
 
 Results on the last netlists of the flow at commit 85ccdf3, four simulator
@@ -279,11 +302,24 @@ Run          Chains  Flops            Inverted  Edges  Result  Time
 tile         16      274 each         none      580    pass    1 s
 top, own     4       2,564 to 2,565   3 of 4    5,162  pass    3 s
 top, tiles   192     274 each         none      5,162  pass    same run
+top, swath   4, 192  as above         3 of 4    5,162  pass    4 s
 ===========  ======  ===============  ========  =====  ======  ======
 
 Every chain returned its pattern exactly from the edge at which it was full,
 with no unknown sample after that. The top run compares 4,888 bits on each
 tile chain and about 2,600 on each of its own.
+
+The swath run was added after the release run ``release_03`` and ran on the
+netlists of commit 27d27b5, whose layout is the release layout. DONE came
+9,180 ns after START (1,836 ``core_clk`` cycles of 5 ns), with 1,536 dose
+beats by then and 192 bitmap beats. A probe in a copy of the harness saw
+tile 0's ``clk_en`` fall at 9,097.5 ns and the enable of strip 0's bank gates at
+9,272.5 ns, both before DONE. The run reported::
+
+   SCAN swath of 1 band(s) started at 161.3 ns
+   SCAN swath DONE at 9341.3 ns, 9180.0 ns after START, 1536 dose beats by then
+   SCAN swath beats: 192 bitmap and 1536 dose, as expected
+   scan shift check on dpc_top: pass, 196 chains of 274 to 2565 flops, 5162 edges, 4 s
 
 Equivalence
 -----------

@@ -35,7 +35,7 @@ column names the test or run that covers each one.
      - The tile's root gate can't reopen once ``clk_en`` falls, because its inputs are registered behind it
      - high
      - ``clk_en``, ``core_rst_n``, ``scan_en`` and ``scan_mode`` are not registered behind the gate; gates open in reset and in scan mode
-     - ``test=idle`` (two swaths with idle between, core reset in idle); ``make check-scan-top-idle`` (scan shift through every chain after both resets and 2 us of idle)
+     - ``test=idle`` (two swaths with idle between, core reset in idle); ``make check-scan-top-idle`` (scan shift through every chain after both resets and 2 us of idle); ``make check-scan-top-swath`` (the same after a swath of one band)
    * - DR5
      - A port takes a transfer on the edge at which its logic's reset asserts, and the beat is lost
      - high
