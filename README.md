@@ -37,8 +37,11 @@ die with them.
 
 Release 1.2 is the commit that follows the third release run
 ([runs/release_03.rst](runs/release_03.rst)), tagged `v1.2`. The run was
-made from commit be525c2; later commits add its run records and change
-documents only. Release 1.1 (tag `v1.1`, run `release_02`) had the same tile
+made from commit be525c2; later commits add its run records, change
+documents, and add a fourth scan shift run, after a swath of one band
+(`make check-scan-top-swath`, see [doc/checks.rst](doc/checks.rst), Scan
+shift), which passed on the release layout's netlists and in CI but not in
+the release run. Release 1.1 (tag `v1.1`, run `release_02`) had the same tile
 layout and a top whose clock tree gave double spacing to the nets into the
 tiles' clock pins, which left 6 tracks of global-route overflow for the
 detailed router to clear. Release 1.0 (tag `v1.0`, run `release_01`) had,
@@ -115,7 +118,8 @@ Closed:
 - The top's power grid (specification, Power grid; `runs/ir_top_01.rst`).
 - Global routing of the top with no overflow before detailed routing
   (`runs/route_top_09.rst`).
-- Own checks: floorplan, slices, scan shift (also after an idle period),
+- Own checks: floorplan, slices, scan shift (also after an idle period
+  and after a swath),
   four-state reset, SLVT, idle power on the routed netlists, flat timing,
   the clock plan across the hierarchy (insertion, bank lead, port
   registers), equivalence, the Booth proof and the hand-off views.
@@ -130,9 +134,7 @@ Open:
   at the ports ([runs/bench_03.rst](runs/bench_03.rst)). The sequencer's row
   counter reaches its band bit 14 only after 16,384 bands, which no run
   affords. The RTL assertions of the sequencer and the banks fire from an
-  unreset start, so `power_up` switches them off until reset. The scan
-  shift after idle starts from both resets and 2 us of idle, not from the
-  end of a swath.
+  unreset start, so `power_up` switches them off until reset.
 - The ECO stage reads a tile register that drives a bank at its tile's
   clock pin plus a fixed 178 ps (the mean tile share of the flat clock
   check), since the top sees the tiles through their timing views. On the
@@ -154,7 +156,7 @@ routing, the ECO stage and GDS with the route check in every mode, the
 floorplan, scan and slice checks, sign-off's early run on each placed
 database, the project's own reset, SLVT, idle-power and scan shift checks,
 and the equivalence proofs of the last netlists and of the Booth mutant.
-It also runs the scan shift after an idle period. It runs in three lanes
+It also runs the scan shift after an idle period and after a swath. It runs in three lanes
 side by side at a pinned 15 threads. `.ci/run` calls it on a clean clone; it
 passed in 17 minutes (1,020 s) on a clean clone of commit 707df7d with an
 empty `HOME` on this machine (15 cores), with the DEF checksums of the
