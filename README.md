@@ -158,7 +158,7 @@ database, the project's own reset, SLVT, idle-power and scan shift checks,
 and the equivalence proofs of the last netlists and of the Booth mutant.
 It also runs the scan shift after an idle period and after a swath. It runs in three lanes
 side by side at a pinned 15 threads. `.ci/run` calls it on a clean clone; it
-passed in 17 minutes (1,020 s) on a clean clone of commit 707df7d with an
+passed in 18 minutes (1,106 s) on a clean clone of commit 6524396 with an
 empty `HOME` on this machine (15 cores), with the DEF checksums of the
 release run `release_03` at both levels. The ECO's bank clock trials add about 9 minutes
 to the layout lane.
