@@ -293,8 +293,8 @@ swath run that does not clear DONE (copy of the       FAIL: STATUS reads ``00000
 harness)                                              cleared, ``irq`` 1 before the shift
 ====================================================  ====================================================
 
-Results on the last netlists of the flow at commit 85ccdf3, four simulator
-threads:
+Results on the last netlists of the flow, four simulator threads, at
+commit 85ccdf3 but for the swath run (commit 27d27b5, below):
 
 ===========  ======  ===============  ========  =====  ======  ======
 Run          Chains  Flops            Inverted  Edges  Result  Time
