@@ -126,6 +126,7 @@ $(1)_GDS := $$($(1)_DIR)/$(1).gds
 $(1)_LYT := $$($(1)_DIR)/klayout.lyt
 
 $$($(1)_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt $$($(1)_BLOCK_LEFS)
+	mkdir -p $$($(1)_DIR)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $$($(1)_BLOCK_LEFS) \
 	  --reference-dir $$(abspath $$($(1)_DIR))
