@@ -128,3 +128,4 @@ VT_NETLISTS = dpc_tile=$(BUILD)/dpc_tile/layout/dpc_tile.v dpc_top=$(BUILD)/dpc_
 -include scripts/flat.mk
 -include scripts/handoff.mk
 -include scripts/release.mk
+-include eco/eco.mk

@@ -51,7 +51,8 @@ once high, stays high until the transfer.
   swath and after the swath's last beat.
 - Dose beat: beat ``j`` of a row (``j = 0`` to 23) carries columns ``8j`` to
   ``8j + 7``, byte ``i`` (bits ``8i + 7`` to ``8i``) for column ``8j + i``.
-  Rows come in order, 24 beats a row.
+  Rows come in order, 24 beats a row. Each byte is the pixel's dose after the
+  last pass, capped at DOSE_MAX (see Dose ceiling).
 
 APB
 ---
@@ -75,6 +76,7 @@ Offset   Name     Access  Reset        Fields
 0x010    LEVEL    RW      0x0000_00C8  bits 7:0 LEVEL
 0x014    PASSES   RW      0x0000_0003  bits 1:0 PASSES, 1 to 3
 0x018    BANDS    RW      0x0000_0001  bits 15:0 BANDS, 1 to 65535
+0x01C    DOSE_MAX RW      0x0000_00FF  bits 7:0 CEILING (added by ECO 1)
 =======  =======  ======  ===========  ====================================================
 
 Unused bits read 0. STATUS.BUSY is the APB block's busy flag ORed with the
@@ -87,7 +89,8 @@ Writes that are refused
 
 Each of these ends with PSLVERR and changes nothing.
 
-- A write to KERNEL, GAIN, LEVEL, PASSES or BANDS while STATUS.BUSY is 1.
+- A write to KERNEL, GAIN, LEVEL, PASSES, BANDS or DOSE_MAX while
+  STATUS.BUSY is 1.
 - A write to KERNEL with ``2*K0 + 2*K1 + K2`` not equal to 256.
 - A write to PASSES or BANDS whose field is 0 (bits 1:0 or 15:0), whatever
   the other bits hold.
@@ -105,6 +108,17 @@ in that window ends as ABORT.
 An APB reset during a swath clears BUSY's own flag, so the swath's end sets
 neither DONE nor ``irq``. STATUS.BUSY reads 1 until the swath ends, through
 the running level.
+
+Dose ceiling
+~~~~~~~~~~~~
+
+DOSE_MAX was added by ECO 1. Every dose that leaves on ``dose_data`` is
+``min(dose, CEILING)``, with CEILING as the sequencer sampled it when it
+accepted the swath's START, together with the other configuration registers.
+The copy holds for the whole swath, so a write to DOSE_MAX or an APB reset in
+mid-swath changes none of the swath's doses. The ceiling applies to the
+output stream alone: the banks, the residues and the passes see the doses
+uncapped. At the reset value 0xFF every dose leaves unchanged.
 
 Where requests meet
 -------------------

@@ -348,8 +348,8 @@ Sequencer control
 ~~~~~~~~~~~~~~~~~
 
 - The swath starts on the START handshake (see Clocks and resets). The
-  sequencer samples ``KERNEL``, ``GAIN``, ``LEVEL``, ``PASSES`` and ``BANDS``
-  then, and the copies stay fixed for the swath.
+  sequencer samples ``KERNEL``, ``GAIN``, ``LEVEL``, ``PASSES``, ``BANDS``
+  and ``DOSE_MAX`` then, and the copies stay fixed for the swath.
 - ``clk_en`` to the tiles is high from the swath start to the cycle after the
   last engine write. The bank and top datapath clock gates follow the same
   enable.
