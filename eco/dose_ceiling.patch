@@ -54,53 +54,52 @@ diff -ru a/rtl/dpc_apb.sv b/rtl/dpc_apb.sv
 +    $past(start_req) |-> $stable({kernel_k0, kernel_k1, kernel_k2, gain, level, passes, bands, dose_max}));
  
  endmodule
-diff -ru a/rtl/dpc_output.sv b/rtl/dpc_output.sv
---- a/rtl/dpc_output.sv
-+++ b/rtl/dpc_output.sv
-@@ -6,6 +6,7 @@
-   input  logic         enable,          // swath running or reset
-   input  logic         scan_mode,
-   input  logic         row_issue,       // output read issued by the sequencer
-+  input  logic [7:0]   dose_max,        // ceiling, held for the swath
-   input  logic [127:0] arrive [6],      // east spine, column k
-   output logic         buffer_free,
-   output logic         row_sent,
-@@ -29,6 +30,7 @@
-   logic [47:0] beat_select;             // one-hot, buffer 1 beats above 23
-   logic        last_beat;
-   logic [63:0] beat_data;
-+  logic [63:0] capped_data;
-   logic        out_valid;
-   logic        out_last;
-   logic        skid_valid;
-@@ -129,16 +131,25 @@
-     end
+diff -ru a/rtl/dpc_bank.sv b/rtl/dpc_bank.sv
+--- a/rtl/dpc_bank.sv
++++ b/rtl/dpc_bank.sv
+@@ -1,5 +1,7 @@
+ // Plane bank: one register file macro with its read capture and write-data select.
+-module dpc_bank (
++module dpc_bank #(
++  parameter bit CEILING_FLAGS = 1'b0   // compare the read doses with the ceiling
++) (
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic        enable,          // swath running or reset
+@@ -13,7 +15,9 @@
+   input  logic [7:0]  level,
+   input  logic [63:0] tile_word,
+   input  logic        tile_valid,
+-  output logic [63:0] read_word
++  input  logic [7:0]  dose_max,        // ceiling, held for the swath
++  output logic [63:0] read_word,
++  output logic [11:0] dose_flags       // dose p: high nibble above, equal, low nibble above
+ );
+ 
+   logic        bank_clk;
+@@ -92,6 +96,22 @@
+     read_word <= ram_data;
    end
  
-+  // CEILING
-+  // Each dose is capped as its beat leaves the row buffers, ahead of the port
-+  // stage, so that the paths from dose_ready gain no logic.
-+  always_comb begin
-+    for (int d = 0; d < 8; d++) begin
-+      capped_data[8 * d +: 8] = beat_data[8 * d +: 8] > dose_max ? dose_max : beat_data[8 * d +: 8];
++  // CEILING FLAGS
++  // The doses of the spine's last column enter its last hop straight from
++  // these registers, so their compare with the ceiling is made here, in the
++  // cycle of the read, and the spine only selects.
++  if (CEILING_FLAGS) begin : g_ceiling
++    always_ff @(posedge bank_clk) begin
++      for (int p = 0; p < 4; p++) begin
++        dose_flags[3 * p + 2] <= ram_data[16 * p + 4 +: 4] > dose_max[7:4];
++        dose_flags[3 * p + 1] <= ram_data[16 * p + 4 +: 4] == dose_max[7:4];
++        dose_flags[3 * p]     <= ram_data[16 * p +: 4] > dose_max[3:0];
++      end
 +    end
++  end else begin : g_no_ceiling
++    assign dose_flags = '0;
 +  end
 +
-   always_ff @(posedge output_clk) begin
-     if (move)
--      skid_data <= beat_data;
-+      skid_data <= capped_data;
-   end
- 
-   always_ff @(posedge output_clk) begin
-     if (take && skid_valid)
-       dose_data <= skid_data;
-     else if (take && move)
--      dose_data <= beat_data;
-+      dose_data <= capped_data;
-   end
- 
-   assign buffer_free = allocated != 2'd2;
+   // CHECKS
+   a_no_word_collision: assert property (
+     @(posedge clk) disable iff (!rst_n)
 diff -ru a/rtl/dpc_seq.sv b/rtl/dpc_seq.sv
 --- a/rtl/dpc_seq.sv
 +++ b/rtl/dpc_seq.sv
@@ -126,6 +125,82 @@ diff -ru a/rtl/dpc_seq.sv b/rtl/dpc_seq.sv
        passes     <= apb_passes;
        rows_total <= {apb_bands, 6'd0};
      end
+diff -ru a/rtl/dpc_spine_east.sv b/rtl/dpc_spine_east.sv
+--- a/rtl/dpc_spine_east.sv
++++ b/rtl/dpc_spine_east.sv
+@@ -3,7 +3,9 @@
+   input  logic         clk,
+   input  logic         enable,
+   input  logic         scan_mode,
++  input  logic [7:0]   dose_max,      // ceiling, held for the swath
+   input  logic [127:0] capture [6],   // doses of the four banks of column k
++  input  logic [47:0]  capture_flags, // column 5's doses against the ceiling, three flags each
+   output logic [127:0] arrive [6]     // column k, 6 - k cycles later
+ );
+ 
+@@ -24,14 +26,60 @@
+   logic [511:0] hop3;
+   logic [639:0] hop4;
+   logic [767:0] hop5;
++  logic [639:0] entering;              // doses on their way into hop4
++  logic [767:0] capped;
++  logic [7:0]   ceiling [6];           // copy of dose_max for the doses of column k
++  logic [79:0]  high_above;            // hop4 dose d: high nibble above the ceiling's
++  logic [79:0]  high_equal;            // high nibble equal to the ceiling's
++  logic [79:0]  low_above;             // low nibble above the ceiling's
++
++  // CEILING
++  // A full compare and select takes more than any hop has to spare, so each
++  // dose is compared by nibbles on its way into hop4 and replaced on its way
++  // into hop5. Column 5's doses skip hop4, and their banks compare them. Each
++  // column's doses select against a copy of the ceiling of their own, because
++  // one register can't reach them all in a cycle. The copies follow dose_max
++  // one edge behind, long before the swath's first output read.
++  always_ff @(posedge spine_clk) begin
++    for (int k = 0; k < 6; k++) begin
++      ceiling[k] <= dose_max;
++    end
++  end
++
++  assign entering = {capture[4], hop3};
++
++  always_ff @(posedge spine_clk) begin
++    for (int d = 0; d < 80; d++) begin
++      high_above[d] <= entering[8 * d + 4 +: 4] > ceiling[d / 16][7:4];
++      high_equal[d] <= entering[8 * d + 4 +: 4] == ceiling[d / 16][7:4];
++      low_above[d]  <= entering[8 * d +: 4] > ceiling[d / 16][3:0];
++    end
++  end
++
++  always_comb begin
++    for (int d = 0; d < 80; d++) begin
++      if (high_above[d] || (high_equal[d] && low_above[d])) begin
++        capped[8 * d +: 8] = ceiling[d / 16];
++      end else begin
++        capped[8 * d +: 8] = hop4[8 * d +: 8];
++      end
++    end
++    for (int d = 0; d < 16; d++) begin
++      if (capture_flags[3 * d + 2] || (capture_flags[3 * d + 1] && capture_flags[3 * d])) begin
++        capped[640 + 8 * d +: 8] = ceiling[5];
++      end else begin
++        capped[640 + 8 * d +: 8] = capture[5][8 * d +: 8];
++      end
++    end
++  end
+ 
+   always_ff @(posedge spine_clk) begin
+     hop0 <= capture[0];
+     hop1 <= {capture[1], hop0};
+     hop2 <= {capture[2], hop1};
+     hop3 <= {capture[3], hop2};
+-    hop4 <= {capture[4], hop3};
+-    hop5 <= {capture[5], hop4};
++    hop4 <= entering;
++    hop5 <= capped;
+   end
+ 
+   for (genvar j = 0; j < 6; j++) begin : g_arrive
 diff -ru a/rtl/dpc_top.sv b/rtl/dpc_top.sv
 --- a/rtl/dpc_top.sv
 +++ b/rtl/dpc_top.sv
@@ -143,7 +218,21 @@ diff -ru a/rtl/dpc_top.sv b/rtl/dpc_top.sv
  
    // sequencer to units
    logic         swath_start;
-@@ -135,7 +137,8 @@
+@@ -75,10 +77,13 @@
+   logic [191:0] refill_targets;
+   logic [31:0]  refill_column [6];
+   logic [127:0] dose_capture [6];
++  logic [47:0]  dose_capture_flags;   // column 5's doses against the ceiling
+   logic [127:0] dose_arrive [6];
+ 
+   // banks and tiles
+   logic [63:0]  read_word_a [TILES];
++  logic [11:0]  dose_flags_a [TILES];
++  logic [11:0]  dose_flags_b [TILES];
+   logic [63:0]  read_word_b [TILES];
+   logic [63:0]  tile_word_a [TILES];
+   logic [63:0]  tile_word_b [TILES];
+@@ -135,7 +140,8 @@
      .gain          (apb_gain),
      .level         (apb_level),
      .passes        (apb_passes),
@@ -153,7 +242,7 @@ diff -ru a/rtl/dpc_top.sv b/rtl/dpc_top.sv
    );
  
    // SEQUENCER
-@@ -155,11 +158,13 @@
+@@ -155,11 +161,13 @@
      .apb_level       (apb_level),
      .apb_passes      (apb_passes),
      .apb_bands       (apb_bands),
@@ -167,11 +256,65 @@ diff -ru a/rtl/dpc_top.sv b/rtl/dpc_top.sv
      .datapath_enable (datapath_enable),
      .tile_clk_en     (tile_clk_en),
      .swath_start     (swath_start),
-@@ -258,6 +263,7 @@
-     .enable      (datapath_enable),
-     .scan_mode   (scan_mode),
-     .row_issue   (row_issue),
-+    .dose_max    (cfg_dose_max),
-     .arrive      (dose_arrive),
-     .buffer_free (buffer_free),
-     .row_sent    (row_sent),
+@@ -246,8 +254,10 @@
+     .clk       (core_clk),
+     .enable    (datapath_enable),
+     .scan_mode (scan_mode),
+-    .capture   (dose_capture),
+-    .arrive    (dose_arrive)
++    .dose_max      (cfg_dose_max),
++    .capture       (dose_capture),
++    .capture_flags (dose_capture_flags),
++    .arrive        (dose_arrive)
+   );
+ 
+   // OUTPUT STREAMER
+@@ -315,7 +325,9 @@
+       .wr_b       (tile_word_b[t])
+     );
+ 
+-    dpc_bank u_bank_a (
++    dpc_bank #(
++      .CEILING_FLAGS (COLUMN == 5)
++    ) u_bank_a (
+       .clk            (core_clk),
+       .rst_n          (rst_n),
+       .enable         (datapath_enable),
+@@ -329,10 +341,14 @@
+       .level          (cfg_level),
+       .tile_word      (tile_word_a[t]),
+       .tile_valid     (tile_write[t]),
+-      .read_word      (read_word_a[t])
++      .dose_max       (cfg_dose_max),
++      .read_word      (read_word_a[t]),
++      .dose_flags     (dose_flags_a[t])
+     );
+ 
+-    dpc_bank u_bank_b (
++    dpc_bank #(
++      .CEILING_FLAGS (COLUMN == 5)
++    ) u_bank_b (
+       .clk            (core_clk),
+       .rst_n          (rst_n),
+       .enable         (datapath_enable),
+@@ -346,13 +362,19 @@
+       .level          (cfg_level),
+       .tile_word      (tile_word_b[t]),
+       .tile_valid     (tile_write[t]),
+-      .read_word      (read_word_b[t])
++      .dose_max       (cfg_dose_max),
++      .read_word      (read_word_b[t]),
++      .dose_flags     (dose_flags_b[t])
+     );
+ 
+     // Bank b of a column sends beat 4k + b of the row east.
+     for (genvar p = 0; p < 4; p++) begin : g_dose
+       assign dose_capture[COLUMN][64 * SIDE + 8 * p +: 8]      = read_word_a[t][16 * p +: 8];
+       assign dose_capture[COLUMN][64 * SIDE + 32 + 8 * p +: 8] = read_word_b[t][16 * p +: 8];
++      if (COLUMN == 5) begin : g_flags
++        assign dose_capture_flags[3 * (8 * SIDE + p) +: 3]     = dose_flags_a[t][3 * p +: 3];
++        assign dose_capture_flags[3 * (8 * SIDE + 4 + p) +: 3] = dose_flags_b[t][3 * p +: 3];
++      end
+     end
+   end
+ 
