@@ -126,6 +126,9 @@ VT_NETLISTS = dpc_tile=$(BUILD)/dpc_tile/layout/dpc_tile.v dpc_top=$(BUILD)/dpc_
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/flat.mk
+# ECO 1: its stage, and the own checks and hand-off views on its top.
+-include eco/eco.mk
+-include eco/checks.mk
+-include tools/eco_equiv.mk
 -include scripts/handoff.mk
 -include scripts/release.mk
--include eco/eco.mk

@@ -13,7 +13,98 @@ $(ECO1_SRC)/patched.done: $(STAMPS)/eco1_src.md5
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r rtl tb $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; done
-	touch $@
+	cd $(ECO1_SRC) && find rtl tb -type f | sort | xargs md5sum > patched.done
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/patched.done
+
+# SYNTHESIS
+# The same script and options as the frozen top, on the patched copy.
+ECO1_NETLIST := $(ECO1_DIR)/synth/dpc_top.v
+
+$(eval $(call content_stamp,eco1_synth,$(ECO1_SRC)/patched.done constraints/dpc_top.func.sdc $(SYNTH_SCRIPT),$(PLATFORM_DIR) dpc_top))
+$(STAMPS)/eco1_synth.md5: $(ECO1_SRC)/patched.done
+
+$(ECO1_NETLIST): $(STAMPS)/eco1_synth.md5
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTH) dpc_top $(@D) "dpc_tile" $(ECO1_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_NETLIST)
+
+# LAYOUT
+# The stage starts from the released top's final database. The patch lists
+# the changed endpoints, the new registers and the gates that their cones
+# need, by simulating the frozen, patched and routed netlists together.
+ECO1_LAYOUT := $(ECO1_DIR)/layout
+ECO1_BASE := $(dpc_top_DIR)/11_final.odb
+ECO1_PATCH := $(ECO1_LAYOUT)/eco_patch.tcl
+ECO1_CELL_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*
+ECO1_MACRO_LEFS := $(TILE_VIEWS)/dpc_tile.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+ECO1_ENV = $(dpc_top_ENV) RESULTS_DIR=$(ECO1_LAYOUT) REPORTS_DIR=$(ECO1_LAYOUT)/reports ECO_PATCH=$(ECO1_PATCH) \
+  ECO_FROZEN_START=$(dpc_top_DIR)/dpc_top.def
+ECO1_RUN = mkdir -p $(ECO1_LAYOUT)/reports $(ECO1_LAYOUT)/logs && \
+  env $(ECO1_ENV) $(PNR) -log $(ECO1_LAYOUT)/logs/$(basename $(notdir $@)).log
+
+$(eval $(call content_stamp,eco1_patch,flow/eco_cones.py $(TOP_NETLIST) $(ECO1_NETLIST) $(dpc_top_DIR)/dpc_top.v \
+  $(ECO1_MACRO_LEFS),$(ECO1_CELL_LIBS)))
+$(STAMPS)/eco1_patch.md5: $(TOP_NETLIST) $(ECO1_NETLIST) $(dpc_top_DIR)/dpc_top.v $(ECO1_MACRO_LEFS)
+
+$(ECO1_PATCH): $(STAMPS)/eco1_patch.md5
+	mkdir -p $(@D)
+	python3 flow/eco_cones.py --frozen $(TOP_NETLIST) --patched $(ECO1_NETLIST) --routed $(dpc_top_DIR)/dpc_top.v \
+	  --liberty '$(ECO1_CELL_LIBS)' --lef $(ECO1_MACRO_LEFS) --out $@
+
+$(eval $(call content_stamp,eco1_stage,flow/eco_functional.tcl $(ECO1_BASE) $(ECO1_PATCH) $(LAYOUT_HOOKS) \
+  $(dpc_top_BLOCK_FAST_LIBS) $(dpc_top_SETTINGS),$(PNR)))
+$(STAMPS)/eco1_stage.md5: $(ECO1_BASE) $(ECO1_PATCH)
+
+$(ECO1_LAYOUT)/10_eco.odb: $(STAMPS)/eco1_stage.md5
+	mkdir -p $(ECO1_LAYOUT)
+	cp $(ECO1_BASE) $(ECO1_LAYOUT)/10_base.odb
+	$(ECO1_RUN) flow/eco_functional.tcl
+
+$(eval $(call content_stamp,eco1_final,flow/final.tcl $(ECO1_LAYOUT)/10_eco.odb $(dpc_top_BLOCK_FAST_LIBS) \
+  $(dpc_top_SETTINGS),$(PNR)))
+$(STAMPS)/eco1_final.md5: $(ECO1_LAYOUT)/10_eco.odb
+
+$(ECO1_LAYOUT)/11_final.odb $(ECO1_LAYOUT)/dpc_top.def $(ECO1_LAYOUT)/dpc_top.v $(ECO1_LAYOUT)/dpc_top.spef &: \
+  $(STAMPS)/eco1_final.md5
+	$(ECO1_RUN) flow/final.tcl
+
+# GDS
+$(ECO1_LAYOUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(dpc_top_BLOCK_LEFS)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(dpc_top_BLOCK_LEFS) \
+	  --reference-dir $(abspath $(ECO1_LAYOUT))
+
+$(ECO1_LAYOUT)/dpc_top.gds: $(ECO1_LAYOUT)/dpc_top.def $(ECO1_LAYOUT)/klayout.lyt $(dpc_top_BLOCK_GDS)
+	GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=dpc_top -rd in_def=$< \
+	  -rd in_files="$(CELL_GDS) $(dpc_top_BLOCK_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(ECO1_LAYOUT)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO1_LAYOUT)/logs/gds.log 2>&1 || { tail -20 $(ECO1_LAYOUT)/logs/gds.log; exit 1; }
+
+# ROUTE CHECK
+# As the flow's in CI: unrouted nets, macros, supplies, router violations and
+# slack, then each test mode in a session of its own.
+eco1-route-check: $(ECO1_LAYOUT)/10_eco.odb
+	@failed=0; \
+	env $(ECO1_ENV) $(PNR) -log $(ECO1_LAYOUT)/logs/route_check.log $(FLOW_DIR)/route_check.tcl || failed=1; \
+	$(foreach mode,$(dpc_top_TEST_MODES),env $(ECO1_ENV) CHECK_MODE=$(mode) SDC_FILE=constraints/dpc_top.$(mode).sdc \
+	  $(PNR) -log $(ECO1_LAYOUT)/logs/route_check_$(mode).log $(FLOW_DIR)/route_check.tcl || failed=1;) \
+	exit $$failed
+
+.PHONY: eco1-patch eco1-layout eco1-gds eco1-route-check
+eco1-patch: $(ECO1_PATCH)
+eco1-layout: $(ECO1_LAYOUT)/11_final.odb
+eco1-gds: $(ECO1_LAYOUT)/dpc_top.gds
+
+# FROZEN TABLE
+# The stage writes the [frozen] table of its sign-off configuration, which is
+# committed; sign-off compares the committed copy with the one just built.
+eco1-frozen: $(ECO1_LAYOUT)/10_eco.odb
+	cp $(ECO1_LAYOUT)/reports/frozen.toml signoff/dpc_top_eco1.frozen.toml
+
+.PHONY: eco1-frozen
