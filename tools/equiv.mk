@@ -2,6 +2,10 @@
 # The last netlist of the flow at each level against the RTL.
 EQUIV_TILE_NETLIST ?= $(BUILD)/dpc_tile/layout/dpc_tile.v
 EQUIV_TOP_NETLIST ?= $(BUILD)/dpc_top/layout/dpc_top.v
+EQUIV_TILE_RTL ?= $(TILE_RTL)
+EQUIV_TOP_RTL ?= $(TOP_RTL)
+EQUIV_TILE_STAGES ?= $(BUILD)/dpc_tile/synth/stages
+EQUIV_TOP_STAGES ?= $(BUILD)/dpc_top/synth/stages
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_TAG ?= equiv
 EQUIV_MODES ?= func capture
@@ -21,12 +25,12 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 EQUIV_IGNORE := 'TAPCELL_*' 'FILLER*' 'DECAP*'
 
-# The arguments are the level, its netlist, its RTL, its black boxes, its clocks and the scan
-# outputs that the RTL ties low. The checker refuses inputs in its own folder and paths through a
-# link, so the inputs go to in/ and the job runs from the real path.
+# The arguments are the level, its netlist, its RTL, its black boxes, its clocks, the scan
+# outputs that the RTL ties low and its synthesis stages. The checker refuses inputs in its own
+# folder and paths through a link, so the inputs go to in/ and the job runs from the real path.
 define equiv_level
 $(1)_EQUIV := $$(EQUIV_DIR)/$(1)
-$(1)_EQUIV_STAGES := $(BUILD)/$(1)/synth/stages
+$(1)_EQUIV_STAGES := $(7)
 
 $(1)_EQUIV_INPUTS = $(2) $(3) $$(wildcard $$($(1)_EQUIV_STAGES)/*) $(EQUIV_LIBS) \
   tools/equiv.mk tools/equiv_job.py
@@ -54,9 +58,10 @@ $$($(1)_EQUIV)/%.pass: $$($(1)_EQUIV)/in/ready
 	@touch $$@
 endef
 
-$(eval $(call equiv_level,dpc_tile,$(EQUIV_TILE_NETLIST),$(TILE_RTL),,core_clk,scan_out))
-$(eval $(call equiv_level,dpc_top,$(EQUIV_TOP_NETLIST),$(TOP_RTL),dpc_tile,\
-  core_clk apb_clk,scan_out))
+$(eval $(call equiv_level,dpc_tile,$(EQUIV_TILE_NETLIST),$(EQUIV_TILE_RTL),,core_clk,scan_out,\
+  $(EQUIV_TILE_STAGES)))
+$(eval $(call equiv_level,dpc_top,$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_RTL),dpc_tile,\
+  core_clk apb_clk,scan_out,$(EQUIV_TOP_STAGES)))
 
 .PHONY: equiv equiv-tile equiv-top equiv-fault
 equiv: equiv-tile equiv-top
