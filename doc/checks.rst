@@ -762,3 +762,81 @@ delays gave 1 constraint that matches nothing and 16 unconstrained
 endpoints. A copy of the routed top with bank B of tile 0 moved onto bank A
 and one flop's VDD pin cut gave 2 illegal macro placements (overlap, not
 fixed), 1 unconnected supply and 1,720 router violations.
+
+ECO 1
+-----
+
+The ECO's top is checked by the same scripts. Each target below runs the
+release's target with the ECO's files, and ``make eco1-checks`` runs them one
+at a time. The tile keeps the release's layout and views, so its own scan
+run, its slice check and its proof are not repeated.
+
+===========================  ==========================  =========================================
+Target                       Runs                        ECO inputs
+===========================  ==========================  =========================================
+``eco1-check-floorplan``     the floorplan check         final database
+``eco1-check-scan``          ``check-scan-top``, its     routed netlist and chain report
+                             idle and swath runs
+``eco1-check-xstate``        ``check-xstate``            patched RTL and its design description
+``eco1-check-xstate-gates``  ``check-xstate-gates``      routed netlist
+``eco1-check-vt``            ``check-vt``                routed netlist
+``eco1-check-idle-power``    ``check-idle-power``        bench of the patched RTL, routed netlist
+                                                         and SPEF
+``eco1-flat-timing``         ``flat-timing``             routed netlist and SPEF
+``eco1-check-clock-tree``    ``check-clock-tree``        routed netlist and SPEF
+``eco1-equiv``               ``equiv-top``               routed netlist, patched RTL and the
+                                                         stages of its synthesis
+``eco1-handoff``             ``handoff``                 final database and GDS
+===========================  ==========================  =========================================
+
+The scratch files go to ``build/checks/eco1/``, ``build/scan/eco1/``,
+``build/flat/eco1/`` and ``build/equiv/eco1/``. Every target depends on the
+ECO files that it reads, so a missing one fails it. ``ECO1_CHECK_LAYOUT``
+chooses the ECO's layout folder (``build/dpc_top_eco1/layout/`` by default).
+A stand-in layout must be given there and never as ``ECO1_LAYOUT``, because
+that variable also names the folder that the ECO stage writes, and make would
+then take the stand-in's files for the stage's outputs.
+
+The runs differ from the release's in three points:
+
+- The reset check on netlists runs the routed netlists of the ECO's top and
+  of the tile, not the synthesized ones, because the ECO changes the routed
+  database. Routed netlists hold fill, tap and decap cells, so the run reads
+  the kit's empty modules for them, as the scan shift does.
+- The floorplan check reads the final database under the placed name,
+  because the ECO writes no placed one. Its utilization is the cell area
+  that the flow records at scan swap, so it leaves out the cells that the
+  ECO adds.
+- The floorplan check follows a chain across at most eight buffers. In the
+  final database the top's ``scan_in[2]`` passes a port buffer and eight
+  hold buffers before its first flop, so the check finds chain 2 broken (0 sinks)
+  and fails on the chain count, balance and coverage. This holds for the
+  release's final database as well, and the scan shift shows every chain
+  whole.
+
+The ECO's top is now the product. ``make handoff`` writes the views of the
+tile and of the ECO's top under ``build/handoff/``, and
+``make handoff-v1.2`` writes those of release 1.2 under
+``build/handoff_v1.2/``. ``eco/checks.mk`` must be read before
+``scripts/handoff.mk``, or ``make handoff`` stops with an error.
+
+Seen to fail
+~~~~~~~~~~~~
+
+These ran with the release's layout as the stand-in
+(``ECO1_CHECK_LAYOUT=build/dpc_top/layout``) and the patched RTL:
+
+==========================  ==============================================  ==============================================
+Target                      Bad input                                       Result
+==========================  ==============================================  ==============================================
+``eco1-check-xstate``       patched RTL copy without the reset of ``irq``   FAIL: ``irq`` unknown at 61.3 ns
+``eco1-check-scan-top``     top chain report without chain 3                FAIL before the run: 3 chains, not 4
+``eco1-check-vt``           ``SLVT_MAX_PCT=1``                              FAIL: top at 1.5%, tile at 18.0%
+``eco1-check-idle-power``   ``IDLE_POWER_MAX_PCT=0.5``                      FAIL: 0.9% against 0.5%
+``eco1-flat-timing``        ``FLAT_SLACK_MIN_PS=15``, func at SS            FAIL: setup 9.6 ps
+``eco1-check-clock-tree``   limits of 450 ps insertion, a lead of 10 to     FAIL: insertion 588.9 ps, lead 87.0 ps at
+                            40 ps and 5 ps for the link registers, at SS    most, link registers 20.5 and 5.8 ps
+``eco1-equiv``              the release's routed top against the patched    FAIL: NOT-EQUIVALENT at ``apb_prdata[0]``
+                            RTL                                             (38 s)
+``eco1-handoff``            a GDS that does not exist                       FAIL: no rule to make it
+==========================  ==============================================  ==============================================

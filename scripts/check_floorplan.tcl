@@ -268,7 +268,9 @@ if {$design eq "dpc_top"} {
 
 # SCAN CHAINS
 # A chain is followed from its scan_in port through SI and QN, across any
-# buffers or inverters that repair put in, to its scan_out port.
+# buffers or inverters that repair put in, to its scan_out port. Hold repair
+# on the routed top strings up to nine buffers on a chain's first hop, so up
+# to 32 are followed.
 proc scan_sinks {net depth} {
   global scan_out
   set sinks {}
@@ -282,7 +284,7 @@ proc scan_sinks {net depth} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend sinks [list flop $inst]
-    } elseif {$depth < 8 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {$depth < 32 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend sinks {*}[scan_sinks [$output getNet] [expr {$depth + 1}]]

@@ -9,11 +9,13 @@ checks: check-xstate check-xstate-gates check-vt check-idle-power
 
 # FOUR-STATE RESET
 XCHECK_HARNESS ?= tests/xcheck/dpc_xcheck_probe.sv tests/xcheck/dpc_xcheck_tb.sv
+XCHECK_DESIGN ?= design.json
+XCHECK_MODELS ?= $(CELL_MODELS)
 KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 
 check-xstate:
-	tclsh scripts/check_xstate.tcl -sim '$(XCHECK_SIM)' -models '$(CELL_MODELS)' \
-	  -harness '$(XCHECK_HARNESS)' -out $(CHECKS_DIR)/xstate
+	tclsh scripts/check_xstate.tcl -sim '$(XCHECK_SIM)' -design $(XCHECK_DESIGN) \
+	  -models '$(XCHECK_MODELS)' -harness '$(XCHECK_HARNESS)' -out $(CHECKS_DIR)/xstate
 
 # The same harness on the netlists, with the kit's cell models in place of the RTL.
 XCHECK_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)
@@ -41,11 +43,14 @@ POWER_TOP_SPEF ?= $(BUILD)/dpc_top/layout/dpc_top.spef
 POWER_TIMER ?= $(PNR)
 POWER_JOBS ?= 1
 POWER_TILES ?= all
+POWER_DESIGN ?= design.json
+POWER_MODELS ?= $(CELL_MODELS)
 POWER_DIR ?= $(CHECKS_DIR)/idle_power
 
 check-idle-power: $(POWER_TILE_NETLIST) $(POWER_TOP_NETLIST) $(POWER_TILE_SPEF) $(POWER_TOP_SPEF)
 	python3 scripts/check_idle_power.py --sim '$(POWER_SIM)' --sim-activity '$(POWER_SIM_ACTIVITY)' \
-	  --models $(CELL_MODELS) --tile-netlist $(POWER_TILE_NETLIST) --top-netlist $(POWER_TOP_NETLIST) \
+	  --design $(POWER_DESIGN) --models $(POWER_MODELS) \
+	  --tile-netlist $(POWER_TILE_NETLIST) --top-netlist $(POWER_TOP_NETLIST) \
 	  --tile-spef $(POWER_TILE_SPEF) --top-spef $(POWER_TOP_SPEF) --timer '$(POWER_TIMER)' \
 	  --sdc-tile constraints/dpc_tile.func.sdc --sdc-top constraints/dpc_top.func.sdc \
 	  --platform $(PLATFORM_DIR) --tiles $(POWER_TILES) --jobs $(POWER_JOBS) \
