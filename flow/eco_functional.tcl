@@ -388,17 +388,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts $log "scan chain $chain traced, [llength $flops] flops"
   lappend chains $flops
 }
+# A flop whose clock comes from another branch of the tree is taken only
+# where none of the same branch is near, because a shift path across two
+# branches missed hold at FF by 1.9 ps and hold repair could not mend it.
+set roots [dict create]
+foreach flops $chains {
+  foreach other $flops {
+    dict set roots [$other getName] [[clock_root [[$other findITerm CLK] getNet]] getName]
+  }
+}
+foreach flop $new_registers {
+  dict set roots [$flop getName] [[clock_root [[$flop findITerm CLK] getNet]] getName]
+}
 foreach flop $new_registers {
   lassign [dict get $targets [$flop getName]] x y
   set nearest ""
   set distance {}
   set lengths [lmap flops $chains { llength $flops }]
+  set root [dict get $roots [$flop getName]]
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set longer [lreplace $lengths $chain $chain [expr {[lindex $lengths $chain] + 1}]]
     if {[tcl::mathfunc::max {*}$longer] > (1.0 + $chain_balance) * [tcl::mathfunc::min {*}$longer]} continue
     foreach other [lindex $chains $chain] {
       lassign [$other getOrigin] ox oy
       set d [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {[dict get $roots [$other getName]] ne $root} {
+        set d [expr {$d + 1000000000}]
+      }
       if {$distance eq "" || $d < $distance} {
         set distance $d
         set nearest $other
@@ -453,6 +469,13 @@ set eco_hold_margin 3            ;# ps
 set eco_setup_margin 5           ;# ps
 set eco_slew_margin 25           ;# percent
 # Repair routes for any gain but moves no clock, since the tree is frozen.
+repair_routed $eco_hold_margin $eco_setup_margin 0 $eco_slew_margin $eco_extract_args $eco_route_args
+
+# TEST MODES
+# New scan connections join flops of different branches of the tree, so
+# hold is repaired in shift and capture as well. A first layout missed by
+# 1.9 ps at FF in both, from u_seq.cfg_dose_max to u_apb.dose_max.
+read_modes
 repair_routed $eco_hold_margin $eco_setup_margin 0 $eco_slew_margin $eco_extract_args $eco_route_args
 
 # LAST PICOSECONDS
@@ -516,17 +539,14 @@ puts $log "cells added $added_cells, removed [llength $removed], fill cells take
 
 # FROZEN COMPARISON
 # The sign-off configuration of the ECO includes this table. It names the
-# released database as the start, and every cell that the ECO removed or
-# added, fill aside, which is laid again around the new cells.
+# released database as the start, each new register, which joins the clock
+# tree, and each gate that the ECO removed.
 set frozen [open $reports/frozen.toml w]
 puts $frozen "# Written by flow/eco_functional.tcl from the ECO's database; make eco1-frozen copies it."
 puts $frozen {[frozen]}
 puts $frozen "start = \"$::env(ECO_FROZEN_START)\""
 puts $frozen {keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]}
 puts $frozen "except = \["
-foreach pattern {eco1_* FILLER_*} {
-  puts $frozen "  \"$pattern\","
-}
 foreach inst $new_registers {
   puts $frozen "  \"[string map {\\ \\\\} [$inst getName]]\","
 }
@@ -534,8 +554,8 @@ foreach name [lsort $removed] {
   puts $frozen "  \"[string map {\\ \\\\} $name]\","
 }
 puts $frozen "\]"
-puts $frozen "reason = \"ECO 1 adds the dose ceiling's registers and gates, with their buffers, and removes the gates that\
-  the changed registers no longer read. Fill is laid again around the new cells.\""
+puts $frozen "reason = \"ECO 1 adds the dose ceiling's registers, which join the clock tree, and removes the gates that\
+  the changed registers no longer read.\""
 close $frozen
 close $log
 report_design_area

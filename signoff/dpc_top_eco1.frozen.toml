@@ -3,8 +3,6 @@
 start = "build/dpc_top/layout/dpc_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "eco1_*",
-  "FILLER_*",
   "g_tile\\[10\\].u_bank_a.dose_flags\\[0\\]$_DFF_P_",
   "g_tile\\[10\\].u_bank_a.dose_flags\\[10\\]$_DFF_P_",
   "g_tile\\[10\\].u_bank_a.dose_flags\\[11\\]$_DFF_P_",
@@ -660,4 +658,4 @@ except = [
   "rebuffer5737",
   "rebuffer5744",
 ]
-reason = "ECO 1 adds the dose ceiling's registers and gates, with their buffers, and removes the gates that the changed registers no longer read. Fill is laid again around the new cells."
+reason = "ECO 1 adds the dose ceiling's registers, which join the clock tree, and removes the gates that the changed registers no longer read."
