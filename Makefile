@@ -71,8 +71,9 @@ early: $(EARLY_TILE) $(EARLY_TOP)
 	signoff run signoff/dpc_top.toml --early $(EARLY_TOP) --out $(BUILD)/signoff/dpc_top.early
 
 # CONTINUOUS INTEGRATION
-# Sign-off on the sources at both levels, the layout flow at full size, the
-# early sign-off on each placed database, and the project's own checks.
+# Sign-off on the sources at both levels and of the ECO, the layout flow at
+# full size with the ECO on the routed top, the early sign-off on each placed
+# database, and the project's own checks.
 # signoff exits 0 on PARTIAL and OPEN, so only a failure fails the run.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 3
@@ -98,11 +99,14 @@ ci-run: ci-layout-lane ci-signoff-top ci-side-lane
 # The tile's views and GDS come straight after its route, so that they are in
 # place before the top's flow and the early run of the top need them.
 ci-layout-lane: synth-tile synth-top dpc_tile_route views dpc_tile_gds dpc_top_route ci-flow \
-  check_floorplan dpc_top_gds check-vt check-xstate check-xstate-gates equiv equiv-booth check-scan check-idle-power
+  check_floorplan dpc_top_gds check-vt check-xstate check-xstate-gates equiv equiv-booth check-scan check-idle-power \
+  eco1-layout eco1-route-check eco1-equiv
 
 # SIGN-OFF LANE
-ci-signoff-top:
+# The top, then the ECO on its patched sources.
+ci-signoff-top: $(BUILD)/dpc_top_eco1/src/patched.done
 	signoff run signoff/dpc_top.toml --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/dpc_top.ci
+	signoff run signoff/dpc_top_eco1.toml --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/dpc_top_eco1.ci
 
 # SIDE LANE
 # The early runs wait behind the tile's sign-off checks, by which time the

@@ -87,3 +87,56 @@ has no reset skew, so DR11 is held by structure and by the assertion
 stay unchanged in every cycle after one with the request high. With the
 configuration registers reset straight from the synchronized reset, the
 assertion fails in ``test=reset_sweep``, which was run once to show it.
+
+ECO 1 review
+------------
+
+The dose ceiling's change to the interface and the output path was reviewed
+against the requirements, the interface description and the ECO's plan, which
+then put the cap on the output streamer's beat, ahead of its port stage. Each
+finding below was worked through as a concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Bringing in the whole fan-in cone of each changed port register rebuilds the one-hot beat select and the ``dose_ready`` paths, which the release's repair had sized, with new unsized cells, and turns a change of about 220 cells into more than a thousand
+     - high
+     - The stage takes every net of a changed cone that the routed design already computes, or its inverse, once an SMT proof shows the two equal, and builds only the rest. The cap moved to the east spine, so the output streamer and its ``dose_ready`` paths are not touched
+     - ``eco1-equiv`` and sign-off ``equiv`` and ``rtl`` on the ECO's netlist; the run record's count of new gates and reused nets, and ``dose_ready`` to ``dose_data`` slack before and after
+   * - E2
+     - The cap in series after the beat select has no timing figure, and the release's beat paths have under 120 ps to spare at SS
+     - medium
+     - Measured: the beat reaches the skid and port registers with 65 to 72 ps at SS, and the first layout missed by 305 ps. The cap moved to the east spine, split into a nibble compare on the way into hop4 (in the banks for column 5) and a select on the way into hop5
+     - route check and sign-off ``slack`` on the ECO's layout; the slack table of the run record
+   * - E3
+     - If the running level fell before the last beats left the row buffers, a new START could bring a new ceiling while the old swath's doses are still buffered
+     - medium
+     - None needed. The swath ends only once the last beat of the last row is taken (specification, Sequencer control), and the cap acts in the spine, before the row buffers, so every dose of a swath is capped before the swath can end
+     - ``test=ceiling`` (the ceiling changes between whole swaths); the specification's completion rule, covered by ``test=workload`` and ``test=done_sweep``
+   * - E4
+     - New APB-domain flops stitched among core flops break the chain if ``apb_clk`` is not pulsed in shift, or cross two clock trees without a lockup latch
+     - medium
+     - None needed for the clocks: in scan mode the APB block runs on ``core_clk`` through its clock mux, so every top chain has one clock. New flops join the chain of their nearest flop. Shift and capture are timed at SS and FF
+     - ``eco1-check-scan`` (all 196 chains shifted on the ECO's netlists, after reset, idle and a swath); route check and sign-off ``slack`` in shift and capture
+   * - E5
+     - The released database is filled, so it has no free sites, and placing new cells would move placed ones
+     - low
+     - Fill stays movable while every base cell is locked, the router's edit session takes fill sites for the new cells, and the final stage fills again
+     - sign-off ``frozen`` (placement, pins, outline and clock tree against the released DEF) and ``placement``
+   * - E6
+     - The plan ends at GDS, with no equivalence proof, testbench change or sign-off configuration, and the new register's crossing is not declared
+     - medium
+     - The ECO has a testbench patch, an equivalence proof against the patched RTL, its own sign-off configuration with a frozen table and goals, and DOSE_MAX in the qualified configuration crossing
+     - ``eco1-equiv``; ``signoff run signoff/dpc_top_eco1.toml``
+   * - E7
+     - "At 0xFF every output equals release 1.2's" is not true at the APB port: 0x01C was unmapped (0 with PSLVERR) and now reads 0xFF
+     - low
+     - The claim is made for the dose stream only. The testbench's unmapped-address probe moves above the register map
+     - ``test=apb`` of the patched testbench

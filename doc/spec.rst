@@ -374,6 +374,37 @@ cycles from the sequencer's issue of the output read to the first beat: the read
 a buffer is issued in the first output slot after the buffer empties, which
 is 24 cycles before the other buffer runs dry.
 
+Dose ceiling (added by ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every dose on the output stream is ``min(dose, CEILING)``, with ``CEILING``
+from DOSE_MAX as the sequencer sampled it at START. The banks, residues and
+passes see the doses uncapped, and at the reset value 0xFF no dose changes.
+The cap sits in the east spine, which carries the output reads to the
+streamer, and is split over two of its hops:
+
+- On the way into hop4, each dose of columns 0 to 4 is compared with the
+  ceiling by nibbles: high nibble above, high nibble equal, low nibble
+  above. The three flags are registered beside the dose. Column 5's doses
+  enter hop5 straight from their banks, so their flags are registered in the
+  column 5 bank wrappers, from the macro's read data, in the read cycle.
+- On the way into hop5, a dose whose high nibble is above, or equal with
+  the low nibble above, is replaced by the ceiling.
+- Each column's doses select against a copy of the ceiling in the spine,
+  loaded one edge after the sequencer's copy. The first output read of a
+  swath comes thousands of cycles after START, so every copy holds the
+  swath's ceiling before any dose reaches it.
+
+The place follows the slack of the release 1.2 top at SS. The output
+streamer's beat select reaches the skid and port registers with 65 to 72 ps
+to spare, and its worst path, from ``dose_ready`` to ``dose_data``, with
+32 ps; a compare and select of 8 doses there missed by 305 ps. The spine's
+hops from hop2 on keep 377 to 418 ps, the entry of column 4 into hop4
+278 ps, column 5's entry into hop5 232 ps and the column 5 bank read
+capture 442 ps. A full 8-bit compare and select in one hop missed by
+317 ps, so the compare and the select take a hop each. The flags add 288
+registers, the copies 48.
+
 Clocks and resets
 -----------------
 
@@ -759,6 +790,44 @@ about 4 um are dropped by the grid generator, so the rails alternate. The M5
 pitch costs the spine about a quarter of its M5 tracks; the bank straps keep
 1 um clear of the macro's edges for the signal pins. Run record ``ir_top_01``
 gives the drop by layer before and after.
+
+ECO 1
+-----
+
+The dose ceiling is a functional ECO on the routed top of release 1.2. The
+frozen RTL and flow stay as they are, and make still builds the release's
+databases from them. The RTL change is a patch (``eco/dose_ceiling.patch``)
+that make applies to a copy, and the ECO stage works on the released final
+database. The tile is not touched.
+
+The base has no spare cells, so the ECO is an all-layer change that keeps
+the base placement: every cell of the release stays where it is, with its
+master, and the new cells take sites that fill held. The stage:
+
+1. synthesizes the patched copy with the top's own script;
+2. finds the endpoints (register, clock gate and macro inputs, and ports)
+   whose function changed, by simulating the frozen and patched netlists on
+   the same random register, macro and port values and proving every other
+   endpoint unchanged with an SMT solver;
+3. rebuilds the changed cones from the patched netlist, taking every net
+   that the routed design already computes, or its inverse, once the solver
+   has proved the two equal;
+4. rewires the changed endpoints and removes the gates that then drive
+   nothing;
+5. places the new gates at the mean of their neighbours and each new
+   register at the mean of its loads, with the base locked, and clocks each
+   new register from the nearest leaf of its own gate's tree;
+6. stitches each new register after its nearest flop in a top chain, so
+   long as the four chains stay within 10% of each other;
+7. routes the changed nets, repairs setup, hold and slew on extracted wires
+   with the base untouchable, swaps new cells to SLVT where still short, and
+   then fills and streams the GDS as the flow's final stage does.
+
+The ECO's own targets stand as goals in its sign-off configuration: no base
+cell moves, and at most 5,090 cells are added, twice the 2,545 gates and
+registers of the changed cones in the patched synthesis. The release top grew
+2.2 times from its synthesized netlist to its routed cells, taps and clock
+tree included, and the ECO adds neither taps nor a tree.
 
 Test plan
 ---------

@@ -1,27 +1,34 @@
 # RELEASE SIGN-OFF
-# Every level to GDS, then the whole sign-off run at each level and the
-# project's own checks. A build step that fails stops the run. The sign-off
-# runs and the checks all run whatever the others give, and the summary fails
-# unless every level says SIGNOFF PASS and every check passes.
+# Every level to GDS and the ECO on the released top, then the whole sign-off
+# run of the tile, the top and the ECO with the release bars, another draw of
+# the DRC windows at the top and in the ECO, and the project's own checks on
+# the tile and the ECO's top. A build step that fails stops the run. The
+# sign-off runs and the checks all run whatever the others give, and the
+# summary fails unless every configuration says SIGNOFF PASS, both extra DRC
+# draws pass and every check passes.
 RELEASE_DIR := $(BUILD)/signoff
 RELEASE_SUMMARY := $(RELEASE_DIR)/summary.txt
-RELEASE_LEVELS := dpc_tile dpc_top
-RELEASE_BUILD := synth gds views
-RELEASE_CHECKS := dpc_tile_check_floorplan dpc_top_check_floorplan dpc_tile_check_slices \
-  check-scan check-xstate check-xstate-gates check-vt check-idle-power flat-timing check-clock-tree \
-  equiv equiv-booth handoff
+RELEASE_LEVELS := dpc_tile dpc_top dpc_top_eco1
+RELEASE_BUILD := synth gds views eco1-gds
+RELEASE_DRC_LEVELS := dpc_top dpc_top_eco1
+RELEASE_DRC_SEED ?= 7
+RELEASE_CHECKS := dpc_tile_check_floorplan dpc_tile_check_slices check-scan-tile equiv-tile equiv-booth \
+  eco1-check-floorplan eco1-check-scan eco1-check-xstate eco1-check-xstate-gates eco1-check-vt \
+  eco1-check-idle-power eco1-flat-timing eco1-check-clock-tree eco1-equiv handoff
 SIGNOFF_JOBS ?= 8
 RELEASE_FLAGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # A recipe line that names $(MAKE) runs even under make -n. The checks' lines
 # also write their status, so they call make through this name instead.
 RELEASE_CHECK_MAKE = $(MAKE) $(RELEASE_FLAGS)
 
-.PHONY: signoff release-build release-signoff release-checks signoff-summary
+.PHONY: signoff release-build release-signoff release-drc release-checks signoff-summary signoff-record
 
 signoff:
-	@rm -rf $(RELEASE_DIR)/checks $(RELEASE_SUMMARY) $(foreach level,$(RELEASE_LEVELS),$(RELEASE_DIR)/$(level).log)
+	@rm -rf $(RELEASE_DIR)/checks $(RELEASE_SUMMARY) $(foreach level,$(RELEASE_LEVELS),$(RELEASE_DIR)/$(level).log) \
+	  $(foreach level,$(RELEASE_DRC_LEVELS),$(RELEASE_DIR)/$(level).drc_seed.log)
 	$(MAKE) $(RELEASE_FLAGS) release-build
 	@$(MAKE) $(RELEASE_FLAGS) release-signoff || true
+	@$(MAKE) $(RELEASE_FLAGS) release-drc || true
 	@$(MAKE) $(RELEASE_FLAGS) release-checks || true
 	@$(MAKE) $(RELEASE_FLAGS) signoff-summary
 
@@ -30,12 +37,27 @@ release-build:
 	$(foreach target,$(RELEASE_BUILD),$(MAKE) $(RELEASE_FLAGS) $(target) &&) true
 
 # The tile first, because the top's levels check looks for the tile's run in
-# its default folder. Each run writes its figures to runs/signoff.csv.
+# its default folder. A release run can't record, and its figures are held to
+# runs/signoff.csv, which signoff-record writes from whole runs beforehand.
 release-signoff:
 	@mkdir -p $(RELEASE_DIR)
-	$(foreach level,$(RELEASE_LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --record \
+	$(foreach level,$(RELEASE_LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --release \
 	  --out $(RELEASE_DIR)/$(level) > $(RELEASE_DIR)/$(level).log 2>&1; \
 	  grep -E '^SIGNOFF ' $(RELEASE_DIR)/$(level).log | tail -1;)
+
+signoff-record:
+	@mkdir -p $(RELEASE_DIR)
+	$(foreach level,$(RELEASE_LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --record \
+	  --out $(RELEASE_DIR)/$(level) > $(RELEASE_DIR)/$(level).record.log 2>&1; \
+	  grep -E '^SIGNOFF ' $(RELEASE_DIR)/$(level).record.log | tail -1;)
+
+# The DRC check reads a draw of the die's windows. Each top layout is read
+# once more in another draw, in a folder of its own.
+release-drc:
+	@mkdir -p $(RELEASE_DIR)
+	$(foreach level,$(RELEASE_DRC_LEVELS),signoff run signoff/$(level).toml --only drc --seed $(RELEASE_DRC_SEED) \
+	  -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)/$(level).drc_seed > $(RELEASE_DIR)/$(level).drc_seed.log 2>&1; \
+	  grep -E '^(PASS|FAIL) +drc' $(RELEASE_DIR)/$(level).drc_seed.log | tail -1;)
 
 # Each check's log and exit status stand in $(RELEASE_DIR)/checks.
 release-checks:
@@ -55,13 +77,19 @@ signoff-summary:
 	  case "$$verdict" in "SIGNOFF PASS $$level"*) ;; *) failed=$$((failed + 1));; esac; \
 	  printf '%-26s %s\n' "signoff $$level" "$$verdict"; \
 	done; \
+	for level in $(RELEASE_DRC_LEVELS); do \
+	  result=$$(grep -E '^(PASS|FAIL|N/A) +drc' $(RELEASE_DIR)/$$level.drc_seed.log 2>/dev/null | tail -1); \
+	  [ -n "$$result" ] || result="no drc line in $(RELEASE_DIR)/$$level.drc_seed.log"; \
+	  case "$$result" in PASS*) ;; *) failed=$$((failed + 1));; esac; \
+	  printf '%-26s %s\n' "drc seed $(RELEASE_DRC_SEED) $$level" "$$result"; \
+	done; \
 	for check in $(RELEASE_CHECKS); do \
 	  status=$$(cat $(RELEASE_DIR)/checks/$$check.status 2>/dev/null); \
 	  case "$$status" in 0) result=pass;; "") result="FAIL, not run"; failed=$$((failed + 1));; \
 	    *) result="FAIL, exit $$status, see $(RELEASE_DIR)/checks/$$check.log"; failed=$$((failed + 1));; esac; \
 	  printf '%-26s %s\n' "$$check" "$$result"; \
 	done; \
-	total=$$(( $(words $(RELEASE_LEVELS)) + $(words $(RELEASE_CHECKS)) )); \
+	total=$$(( $(words $(RELEASE_LEVELS)) + $(words $(RELEASE_DRC_LEVELS)) + $(words $(RELEASE_CHECKS)) )); \
 	if [ $$failed = 0 ]; then echo "release: pass, $$total of $$total"; \
 	else echo "release: FAIL, $$failed of $$total failed"; fi; \
 	} > $(RELEASE_SUMMARY); \
