@@ -768,8 +768,9 @@ ECO 1
 
 The ECO's top is checked by the same scripts. Each target below runs the
 release's target with the ECO's files, and ``make eco1-checks`` runs them one
-at a time. The tile keeps the release's layout and views, so its own scan
-run, its slice check and its proof are not repeated.
+at a time. The tile keeps the release's layout and views, and the release
+run checks it with its own targets (floorplan, slices, scan shift and the
+equivalence and Booth proofs).
 
 ===========================  ==========================  =========================================
 Target                       Runs                        ECO inputs
@@ -797,7 +798,7 @@ A stand-in layout must be given there and never as ``ECO1_LAYOUT``, because
 that variable also names the folder that the ECO stage writes, and make would
 then take the stand-in's files for the stage's outputs.
 
-The runs differ from the release's in three points:
+The runs differ from the release's in these points:
 
 - The reset check on netlists runs the routed netlists of the ECO's top and
   of the tile, not the synthesized ones, because the ECO changes the routed
@@ -807,12 +808,11 @@ The runs differ from the release's in three points:
   because the ECO writes no placed one. Its utilization is the cell area
   that the flow records at scan swap, so it leaves out the cells that the
   ECO adds.
-- The floorplan check follows a chain across at most eight buffers. In the
+- The floorplan check followed a chain across at most eight buffers. In the
   final database the top's ``scan_in[2]`` passes a port buffer and eight
-  hold buffers before its first flop, so the check finds chain 2 broken (0 sinks)
-  and fails on the chain count, balance and coverage. This holds for the
-  release's final database as well, and the scan shift shows every chain
-  whole.
+  hold buffers before its first flop, so the check found chain 2 broken
+  (0 sinks), on the release's final database as well, while the scan shift
+  showed every chain whole. It now follows up to 32.
 
 The ECO's top is now the product. ``make handoff`` writes the views of the
 tile and of the ECO's top under ``build/handoff/``, and
