@@ -70,7 +70,7 @@ column names the test or run that covers each one.
      - An APB reset asserts just before the edge of a START write; skew clears some configuration flops while the request flop sets, and the core samples a damaged configuration
      - high
      - The configuration registers reset from a registered copy of the APB reset, one edge after the request register; ``apb_pready`` waits for that copy
-     - assertion ``configuration_held`` in the APB block (configuration unchanged while the request is high); ``test=reset_sweep`` (APB reset in every APB cycle of the START handshake)
+     - assertion ``configuration_held`` in the APB block (configuration unchanged while the request is high); ``test=reset_sweep`` (APB reset in every APB cycle of the START handshake; with ECO 1 the sweep runs again with a ceiling of 60 written first, and a swath that starts must use it)
    * - DR12
      - Scan capture clocks the APB registers and the core from ``core_clk``; their paths are crossings in func and blocked in shift, so their hold is timed in no mode
      - medium
@@ -119,7 +119,7 @@ finding below was worked through as a concrete case.
      - If the running level fell before the last beats left the row buffers, a new START could bring a new ceiling while the old swath's doses are still buffered
      - medium
      - None needed. The swath ends only once the last beat of the last row is taken (specification, Sequencer control), and the cap acts in the spine, before the row buffers, so every dose of a swath is capped before the swath can end
-     - ``test=ceiling`` (the ceiling changes between whole swaths); the specification's completion rule, covered by ``test=workload`` and ``test=done_sweep``
+     - ``test=passes`` (whole swaths at ceilings 0, 254, 1, LEVEL minus 1 and 255, the ceiling changed between swaths); the specification's completion rule, covered by ``test=workload`` and ``test=done_sweep``
    * - E4
      - New APB-domain flops stitched among core flops break the chain if ``apb_clk`` is not pulsed in shift, or cross two clock trees without a lockup latch
      - medium
@@ -139,4 +139,4 @@ finding below was worked through as a concrete case.
      - "At 0xFF every output equals release 1.2's" is not true at the APB port: 0x01C was unmapped (0 with PSLVERR) and now reads 0xFF
      - low
      - The claim is made for the dose stream only. The testbench's unmapped-address probe moves above the register map
-     - ``test=apb`` of the patched testbench
+     - ``test=apb`` of the patched testbench (DOSE_MAX read-back and refused writes; unmapped accesses at 0x020 and 0x03C)

@@ -898,6 +898,20 @@ random_reset   a power-up with random reset lengths from the   STATUS after each
                time
 =============  ==============================================  ===============================================
 
+With ECO 1 the patched testbench keeps the twelve runs, which is as many
+as sign-off takes, and adds the ceiling to four of them. ``passes`` ends with
+whole swaths at ceilings 0, 254, 1, LEVEL minus 1 (199) and 255, each of an
+image with doses above the ceiling. ``apb`` reads DOSE_MAX's reset value and
+written values back, moves its unmapped accesses to 0x020 and 0x03C, and
+runs a swath at a ceiling of 150 with DOSE_MAX writes refused after START
+and at row 32. ``apb_reset`` cuts a swath at a ceiling of 140 with an APB
+reset at row 40, after which the swath keeps 140, DOSE_MAX reads 0xFF and a
+write to it is refused while the running level holds BUSY. ``reset_sweep``
+runs its APB reset sweep a second time with a ceiling of 60, and every
+swath that starts must use it. The model caps every expected dose, and the
+bench writes DOSE_MAX only when the ceiling changes, so the other runs keep
+the release's timing.
+
 Both handshakes between the clocks close within the 8 ``apb_clk`` cycles
 that the interface description gives (118 ``core_clk`` cycles). An APB reset acts on ``apb_clk`` edges, so a step
 of at most 14 core cycles meets every APB cycle of a handshake. The core
