@@ -22,7 +22,7 @@ eco1-src: $(ECO1_SRC)/patched.done
 # The same script and options as the frozen top, on the patched copy.
 ECO1_NETLIST := $(ECO1_DIR)/synth/dpc_top.v
 
-$(eval $(call content_stamp,eco1_synth,$(ECO1_SRC)/patched.done constraints/dpc_top.func.sdc $(SYNTH_SCRIPT),$(PLATFORM_DIR) dpc_top))
+$(eval $(call content_stamp,eco1_synth,$(ECO1_RTL) constraints/dpc_top.func.sdc $(SYNTH_SCRIPT),$(PLATFORM_DIR) dpc_top))
 $(STAMPS)/eco1_synth.md5: $(ECO1_SRC)/patched.done
 
 $(ECO1_NETLIST): $(STAMPS)/eco1_synth.md5
