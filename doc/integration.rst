@@ -157,8 +157,10 @@ Host sequence
 A swath is run as follows:
 
 - Wait for STATUS.BUSY = 0.
-- Write KERNEL, GAIN, LEVEL, PASSES and BANDS. A refused write returns
-  PSLVERR and changes nothing, so a driver should check the response.
+- Write KERNEL, GAIN, LEVEL, PASSES, BANDS and, from release 1.3,
+  DOSE_MAX. A refused write returns PSLVERR and changes nothing, so a
+  driver should check the response. DOSE_MAX keeps its value across swaths
+  and resets to 0xFF, which leaves every dose as release 1.2 sent it.
 - Write CTRL with START = 1 (and IRQ_EN as wanted). BUSY reads 1 from the
   next access on.
 - Send ``3 * 64 * BANDS`` bitmap beats and take ``24 * 64 * BANDS`` dose beats.

@@ -6,6 +6,7 @@ import pya
 BANK_SIZE_UM = (8.36, 33.6)
 FRAME_COLOR = 0xc00000
 STRAP_COLORS = [0xa8b8e8, 0xd8d8d8]
+MARK_COLOR = 0x008000
 
 view = pya.LayoutView()
 view.load_layout(gds, 0)
@@ -28,6 +29,34 @@ for inst in top.each_inst():
                pya.Point(box.right, box.bottom), pya.Point(box.left, box.bottom)]
     top.shapes(frames).insert(pya.Path(corners, line))
 
+# MARKED CELLS
+# Optionally, the cells of a DEF whose names match the given patterns, such
+# as an ECO's, as dots. The GDS keeps no instance names, so they come from
+# the DEF.
+marks = []
+try:
+    mark_def
+except NameError:
+    mark_def = ""
+if mark_def:
+    import fnmatch
+    import re
+    patterns = mark_patterns.split(",")
+    dot = int(float(mark_um) / layout.dbu)
+    marked = layout.layer(1100, 0)
+    units = 1000.0
+    with open(mark_def) as handle:
+        for text in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", text)
+            if match:
+                units = float(match.group(1))
+            match = re.match(r"\s*- (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+            if match and any(fnmatch.fnmatchcase(match.group(1).replace("\\", ""), p) for p in patterns):
+                x = int(int(match.group(2)) / units / layout.dbu)
+                y = int(int(match.group(3)) / units / layout.dbu)
+                top.shapes(marked).insert(pya.Box(x, y, x + dot, y + dot))
+    marks.append((1100, MARK_COLOR))
+
 # STRAPS
 # Only the top cell's own shapes, so that vias and cells stay out of the picture.
 strap_layers = []
@@ -41,7 +70,7 @@ top.clear_insts()
 # VIEW
 view.max_hier_levels = 1
 view.clear_layers()
-for number, color in list(reversed(strap_layers)) + [(1000, FRAME_COLOR)]:
+for number, color in list(reversed(strap_layers)) + [(1000, FRAME_COLOR)] + marks:
     node = pya.LayerPropertiesNode()
     node.source = "%d/0" % number
     node.fill_color = color
