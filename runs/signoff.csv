@@ -32,3 +32,21 @@ dpc_top,setup_slack_ns,0.035398
 dpc_top,synth_cells,25628
 dpc_top,timed_endpoints,77233
 dpc_top,wire_length_um,594176
+dpc_top_eco1,bench_band_cycles,1536
+dpc_top_eco1,bench_idle_end_ns,3586.31
+dpc_top_eco1,bench_idle_start_ns,1586.31
+dpc_top_eco1,bench_steady_end_ns,3592.88
+dpc_top_eco1,bench_steady_start_ns,2548.4
+dpc_top_eco1,cell_area_um2,7643.71
+dpc_top_eco1,core_area_um2,55368.4
+dpc_top_eco1,die_area_um2,150970
+dpc_top_eco1,excepted_endpoints,232
+dpc_top_eco1,exceptions,14
+dpc_top_eco1,hold_slack_ns,0.00604
+dpc_top_eco1,max_delays_ns,10.68
+dpc_top_eco1,period_ns,0.68
+dpc_top_eco1,power_mw,446.707
+dpc_top_eco1,setup_slack_ns,0.0088
+dpc_top_eco1,synth_cells,28171
+dpc_top_eco1,timed_endpoints,79345
+dpc_top_eco1,wire_length_um,661414
