@@ -40,13 +40,14 @@ far more room at SS in the release layout::
 
 Three more layouts followed:
 
-- The cap on the way into hop5, against the sequencer's copy of the ceiling:
-  -673.3 ps. Each ceiling bit reached 96 comparators over 400 um through a
-  chain of twelve slew buffers. In the same run the new gates were placed at
-  the mean of all their pins, and the ceiling's nets pulled 1,226 of them
-  into one 20 um square, which left 501 tracks of overflow and 46,545 router
-  violations. Placement now leaves nets of more than eight pins out of the
-  mean.
+- The cap on the way into hop5, against the sequencer's copy of the ceiling.
+  The first layout placed each new gate at the mean of all its pins, and the
+  ceiling's nets pulled 1,226 of them into one 20 um square: 501 tracks of
+  overflow, 46,545 router violations and -2,346.4 ps, so the final stage's
+  extraction gave up. Placement now leaves nets of more than eight pins out
+  of the mean, and the second layout routed clean at -673.3 ps: each ceiling
+  bit reached 96 comparators over 400 um through a chain of twelve slew
+  buffers.
 - The same with a copy of the ceiling for each column in the spine: -317.6
   ps. The compare and select took 816 ps from the copy, six levels of
   comparator and the select with its buffers.

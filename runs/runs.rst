@@ -40,6 +40,11 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `route_top_09`_        final         +32.1     0            +9.3    0          0      93,671
 `signoff_tile_06`_     sign-off      +14.7     0            +7.7    n/a        0      4,805
 `signoff_top_04`_      sign-off      +35.4     0            +8.3    n/a        0      93,671
+`eco1_01`_ (output)    final         -305.5    n/a          n/a     0          0      n/a
+`eco1_01`_ (spine)     final         -673.3    -229,831     +7.6    0          0      n/a
+`eco1_01`_ (copies)    final         -317.6    -54,414      +8.8    0          0      n/a
+`eco1_01`_ (split)     final         +5.4      0            +8.4    0          0      94,113
+`signoff_top_eco1_01`_ sign-off      +8.8      0            +6.0    n/a        0      94,113
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -70,6 +75,8 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _signoff_top_04: signoff_top_04.rst
 .. _signoff_tile_04: signoff_tile_04.rst
 .. _signoff_top_02: signoff_top_02.rst
+.. _eco1_01: eco1_01.rst
+.. _signoff_top_eco1_01: signoff_top_eco1_01.rst
 
 Other records: `synth_lanes`_ (lane count from the first synthesis),
 `slices_01`_ (the tile's slice plan with its update pipeline), `ir_top_01`_
