@@ -108,7 +108,7 @@ finding below was worked through as a concrete case.
    * - E1
      - Bringing in the whole fan-in cone of each changed port register rebuilds the one-hot beat select and the ``dose_ready`` paths, which the release's repair had sized, with new unsized cells, and turns a change of about 220 cells into more than a thousand
      - high
-     - The stage takes every net of a changed cone that the routed design already computes, or its inverse, once an SMT proof shows the two equal, and builds only the rest. The cap moved to the east spine, so the output streamer and its ``dose_ready`` paths are not touched
+     - The stage takes every net of a changed cone that the routed design already computes, or its inverse, once an SMT proof shows the two equal, and builds only the rest. The cap moved to the east spine, so the output streamer's logic is not touched. Its ``dose_ready`` paths lost 27 ps all the same, to a hold buffer that the ECO's repair added at one port register (``dose_ready`` to ``dose_data`` +8.8 ps in sign-off, +35.4 ps in release 1.2)
      - ``eco1-equiv`` and sign-off ``equiv`` and ``rtl`` on the ECO's netlist; the run record's count of new gates and reused nets, and ``dose_ready`` to ``dose_data`` slack before and after
    * - E2
      - The cap in series after the beat select has no timing figure, and the release's beat paths have under 120 ps to spare at SS

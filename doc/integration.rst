@@ -6,9 +6,11 @@ These notes are for the chip that places ``dpc_top``, one hardened block of
 ports, registers and beat formats are in the interface description, the
 timing budgets and the floorplan in the specification.
 
-Figures named "hand-off run" come from ``make handoff`` on the layout of
-commit be525c2 (run record ``route_top_09``) in the release run
-``release_03``, from a clean checkout. Every
+From release 1.3 the block is the top of ECO 1 (run record ``eco1_01``),
+which adds the DOSE_MAX register and keeps every port, pin and placed cell
+of release 1.2. Figures named "hand-off run" come from ``make handoff`` on
+that layout, built from a clean checkout of commit 734e311 as in the
+release run ``release_04``. Every
 timing figure of the top rests on the typical-only bank view and on the
 tile's views, so all of them are estimates (see Estimates below).
 
@@ -69,9 +71,9 @@ hold every bump pad at the nominal supply. None of the 2% is left for them.
 =================  =======  ==============================  ===================
 Level              Limit    Measured                        Run
 =================  =======  ==============================  ===================
-tile               0.4%     0.24% (VSS; VDD 0.23%)          ``signoff_tile_06``
-top, VDD           1.6%     0.87%                           ``signoff_top_04``
-top, VSS           1.6%     0.95%                           ``signoff_top_04``
+tile               0.4%     0.24% (VSS; VDD 0.23%)          ``release_04``
+top, VDD           1.6%     0.87%                           ``release_04``
+top, VSS           1.6%     0.95%                           ``release_04``
 =================  =======  ==============================  ===================
 
 The drop analysis takes each bank at 10.3 mW (its Liberty's 7.3 mW at the
@@ -95,16 +97,16 @@ the chip balances to:
 ==============  ========  ========  ========
 Clock           SS (ps)   TT (ps)   FF (ps)
 ==============  ========  ========  ========
-``core_clk``    526.4     372.3     283.9
-``apb_clk``     220.1     151.9     113.0
+``core_clk``    531.1     376.8     288.1
+``apb_clk``     218.1     151.3     113.1
 ==============  ========  ========  ========
 
-These are the hand-off run's figures, with the SDC's driving cell at the
-clock pin. The insertion to the tile registers is 588.9 ps at SS and
-326.4 ps at FF against the 650 ps limit, and the banks lead the registers by
-72.2 to 87.0 ps at SS against the specification's 60 to 100 ps, and 37.7 to
-58.8 ps at FF (``make check-clock-tree``, ``release_03``). Hold at the bank
-pins is met at FF with +21.8 ps in flat timing.
+These are the mean arrivals at the port registers in sign-off of the ECO's
+top (``release_04``); release 1.2's were 2 to 3 ps earlier. The insertion to
+the tile registers is 589.8 ps at SS and 326.9 ps at FF against the 650 ps
+limit, and the banks lead the registers by 72.6 to 93.2 ps at SS against the
+specification's 60 to 100 ps, and 38.0 to 59.1 ps at FF (``make
+eco1-check-clock-tree``).
 
 In test mode (``scan_mode = 1``) the APB block runs on ``core_clk``, and the
 tests shift at 5 ns. ``scan_mode`` and ``scan_en`` are static in functional
@@ -140,10 +142,15 @@ run (worst port of each corner, setup and hold):
 ======  ==========  ==========
 Corner  Setup (ps)  Hold (ps)
 ======  ==========  ==========
-SS      +36.7       +63.9
-TT      +117.8      +44.6
-FF      +161.9      +33.1
+SS      +37.2       +68.0
+TT      +118.1      +49.7
+FF      +161.6      +38.7
 ======  ==========  ==========
+
+The block's own reading is tighter at ``dose_ready``: +7.5 ps of setup at
+SS, against +45.6 ps by the model, because a hold buffer that ECO 1 added
+sits in front of one of its port registers (``eco1_01``). Sign-off reads
++8.8 ps there.
 
 The block's own reading of the same ports differs from the model's by less
 than 50 ps at every port (the check's tolerance). The model counts the
@@ -187,11 +194,11 @@ sequence of its own:
   sequencer's control state and the top's trunk still need them.
 - Write the next START when the next swath is due. The gates reopen on it.
 
-A reset also opens every gate while it lasts. Idle power is 2.65 mW, 0.9%
-of the 280.2 mW at full load against the 15% limit, measured on the routed
-netlists of the top and the twelve tiles with their clock trees and
-extracted parasitics, from the RTL runs' activity (``check-idle-power``,
-``release_03``).
+A reset also opens every gate while it lasts. Idle power is 2.68 mW, 1.0%
+of the 281.4 mW at full load against the 15% limit, measured on the routed
+netlists of the ECO's top and the twelve tiles with their clock trees and
+extracted parasitics, from the patched RTL runs' activity
+(``eco1-check-idle-power``).
 
 Resets
 ------
@@ -219,7 +226,7 @@ Scan
 ==========  ======  =================  ========
 Chains      Count   Flops each         Inverts
 ==========  ======  =================  ========
-top         4       2,564 to 2,565     3 of 4
+top         4       2,622 to 2,690     1 of 4
 tile        192     274                none
 ==========  ======  =================  ========
 
@@ -227,8 +234,8 @@ Shift runs with ``scan_mode`` and ``scan_en`` high, capture with
 ``scan_mode`` high and ``scan_en`` low, both at 5 ns. Every scan flop inverts,
 because the kit's scan flops have only an inverted output, so a chain of odd
 length returns its pattern inverted. The chain lengths come from the
-stitching report of the be525c2 layout and are checked by the scan shift
-simulation (Own checks). The stitching orders the chains anew on every run
+ECO's stitching report (2,669, 2,630, 2,622 and 2,690 flops for chains 0 to
+3) and are checked by the scan shift simulation (Own checks). The stitching orders the chains anew on every run
 of the flow, so test patterns must come from the hand-off netlist of the
 same run.
 
@@ -240,7 +247,9 @@ into ``build/handoff/LEVEL/``. The top's views are written one corner a
 session, from a copy of the ``func`` SDC without ``set_driving_cell``, as the
 tile's are. The inputs are the make variables ``HANDOFF_TOP_ODB``,
 ``HANDOFF_TOP_GDS``, ``HANDOFF_TILE_ODB``, ``HANDOFF_TILE_GDS`` and
-``HANDOFF_TILE_VIEWS``, which default to the flow's own files.
+``HANDOFF_TILE_VIEWS``, which default to the tile's and the ECO's top's
+files. ``make handoff-v1.2`` writes release 1.2's views under
+``build/handoff_v1.2/``.
 
 ============================  ======================================================
 File                          Contents

@@ -59,8 +59,9 @@ Three more layouts followed:
 The compare and the select each take one hop, so each fits where the hop
 had room: three flags a dose (high nibble above, high nibble equal, low
 nibble above) need about two levels, and the select one level and its
-buffer. The output streamer, its ``dose_ready`` paths and its row buffers
-are not touched.
+buffer. The output streamer's logic and its row buffers are not touched,
+but hold repair later put a buffer on one of its port registers (see
+below).
 
 The ECO
 -------
@@ -103,6 +104,16 @@ The first layout of this form missed hold in shift and capture at FF by
 New flops now join a chain after a flop of their own clock branch where one
 is near, and hold is repaired in shift and capture as well; the route check
 then reads +8.4 ps.
+
+Sign-off's reading of the same layout (``signoff_top_eco1_01``) puts the
+worst func path elsewhere than the flow's timer: ``dose_ready`` to
+``u_output.dose_data[22]`` at +8.8 ps, where the release had +35.4 ps. The
+ECO's hold repair put ``eco1_hold24730`` (29 ps at SS) in front of that
+register; of its 234 hold buffers, 47 came from the round that times shift
+and capture in extra scenes of one session, where port delays read wrong by
+up to 12 ps (a note in ``flow/load.tcl``). Confining that round to the new
+scan hops would give the margin back; it was not tried, and the layout
+passes sign-off as it is.
 
 Not checked here: the whole sign-off run of the ECO and the own checks on
 this layout (see the release record).

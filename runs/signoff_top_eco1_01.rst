@@ -39,9 +39,9 @@ Nets rerouted                              n/a               6,360
 DRC windows                                308 of 1,536      308 of 1,536
 =========================================  ================  ================
 
-The worst func path at SS is a nibble flag into hop4, which the spine's
-ceiling copy reaches through its select buffers; the output streamer's
-``dose_ready`` paths are those of the release. The survivors of the mutant
+The worst func path at SS is ``dose_ready`` to ``u_output.dose_data[22]``,
+27 ps worse than in the release, through a hold buffer that the ECO's repair
+put in front of that register (``eco1_hold24730``, 29 ps; see ``eco1_01``). The survivors of the mutant
 draw are the release's known ones (spine reset terms 0 and 18, the Booth
 negate term 27, which ``make equiv-booth`` proves harmless, and control
 mutants 92, 99, 102 and 104); the one mutant drawn in the ceiling's logic,
