@@ -820,6 +820,31 @@ tile and of the ECO's top under ``build/handoff/``, and
 ``build/handoff_v1.2/``. ``eco/checks.mk`` must be read before
 ``scripts/handoff.mk``, or ``make handoff`` stops with an error.
 
+Results on the ECO's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the release run ``release_04`` every ECO target passed on the ECO's
+layout (DEF checksum 097c00d8f611bf647a45899b8818c5b2):
+
+===========================  ==============================================================
+Target                       Figure
+===========================  ==============================================================
+``eco1-check-floorplan``     frozen outline, 62% utilization at scan swap, 4 chains of
+                             2,622 to 2,690 flops covering all 10,611 scan flops
+``eco1-check-scan``          196 chains of 274 to 2,690 flops, after reset, after 2 us of
+                             idle and after a one-band swath
+``eco1-check-xstate``        control outputs known over 2,941 core cycles (patched RTL)
+``eco1-check-xstate-gates``  the same on the routed netlists
+``eco1-check-vt``            SLVT 18.0% in the tile, 1.4% at the top (limit 25%)
+``eco1-check-idle-power``    2.682 of 281.418 mW, 1.0% (limit 15%)
+``eco1-flat-timing``         func SS setup +5.0 ps, hold +26.0 ps; FF hold +7.9 ps; shift
+                             and capture setup +360.7 ps at SS
+``eco1-check-clock-tree``    insertion 589.8 ps at SS; bank lead 72.6 to 93.2 ps at SS,
+                             38.0 to 59.1 ps at FF; port registers within 21.3 and 6.2 ps
+``eco1-equiv``               the routed top equal to the patched RTL in func and capture
+``handoff``                  every view of the tile and the ECO's top read back
+===========================  ==============================================================
+
 Seen to fail
 ~~~~~~~~~~~~
 

@@ -65,19 +65,19 @@ write to it is ignored, both with PSLVERR.
 Registers
 ~~~~~~~~~
 
-=======  =======  ======  ===========  ====================================================
-Offset   Name     Access  Reset        Fields
-=======  =======  ======  ===========  ====================================================
-0x000    CTRL     W, R    0x0000_0000  bit 0 START (write 1 starts, reads 0); bit 1 IRQ_EN
-0x004    STATUS   R, W1C  0x0000_0000  bit 0 BUSY; bit 1 DONE (W1C); bit 2 ABORT (W1C);
-                                       bit 3 CORE_RESET (core in reset, synchronized)
-0x008    KERNEL   RW      0x0060_4010  bits 7:0 K0, 15:8 K1, 23:16 K2
-0x00C    GAIN     RW      0x0000_0020  bits 5:0 GAIN, in 1/32
-0x010    LEVEL    RW      0x0000_00C8  bits 7:0 LEVEL
-0x014    PASSES   RW      0x0000_0003  bits 1:0 PASSES, 1 to 3
-0x018    BANDS    RW      0x0000_0001  bits 15:0 BANDS, 1 to 65535
-0x01C    DOSE_MAX RW      0x0000_00FF  bits 7:0 CEILING (added by ECO 1)
-=======  =======  ======  ===========  ====================================================
+=======  ========  ======  ===========  ====================================================
+Offset   Name      Access  Reset        Fields
+=======  ========  ======  ===========  ====================================================
+0x000    CTRL      W, R    0x0000_0000  bit 0 START (write 1 starts, reads 0); bit 1 IRQ_EN
+0x004    STATUS    R, W1C  0x0000_0000  bit 0 BUSY; bit 1 DONE (W1C); bit 2 ABORT (W1C);
+                                        bit 3 CORE_RESET (core in reset, synchronized)
+0x008    KERNEL    RW      0x0060_4010  bits 7:0 K0, 15:8 K1, 23:16 K2
+0x00C    GAIN      RW      0x0000_0020  bits 5:0 GAIN, in 1/32
+0x010    LEVEL     RW      0x0000_00C8  bits 7:0 LEVEL
+0x014    PASSES    RW      0x0000_0003  bits 1:0 PASSES, 1 to 3
+0x018    BANDS     RW      0x0000_0001  bits 15:0 BANDS, 1 to 65535
+0x01C    DOSE_MAX  RW      0x0000_00FF  bits 7:0 CEILING (added by ECO 1)
+=======  ========  ======  ===========  ====================================================
 
 Unused bits read 0. STATUS.BUSY is the APB block's busy flag ORed with the
 synchronized swath-running level of the sequencer, whose synchronizer

@@ -44,7 +44,8 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `eco1_01`_ (spine)     final         -673.3    -229,831     +7.6    0          0      n/a
 `eco1_01`_ (copies)    final         -317.6    -54,414      +8.8    0          0      n/a
 `eco1_01`_ (split)     final         +5.4      0            +8.4    0          0      94,113
-`signoff_top_eco1_01`_ sign-off      +8.8      0            +6.0    n/a        0      94,113
+`signoff_eco1_01`_     sign-off      +8.8      0            +6.0    n/a        0      94,113
+`release_04`_ (ECO)    sign-off      +8.8      0            +6.0    n/a        0      94,113
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -76,12 +77,12 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _signoff_tile_04: signoff_tile_04.rst
 .. _signoff_top_02: signoff_top_02.rst
 .. _eco1_01: eco1_01.rst
-.. _signoff_top_eco1_01: signoff_top_eco1_01.rst
+.. _signoff_eco1_01: signoff_top_eco1_01.rst
 
 Other records: `synth_lanes`_ (lane count from the first synthesis),
 `slices_01`_ (the tile's slice plan with its update pipeline), `ir_top_01`_
 (the top's power grid, derived and tried), `bench_02`_ (named runs and
-mutants of the bench), `release_01`_, `release_02`_ and `release_03`_ (the release runs,
+mutants of the bench), `release_01`_, `release_02`_, `release_03`_ and `release_04`_ (the release runs,
 ``make signoff`` from a clean checkout) and `bench_03`_ (the completion outcome check, the
 top's surviving mutants traced to the ports, scan shift after idle).
 
@@ -93,3 +94,4 @@ top's surviving mutants traced to the ports, scan shift after idle).
 .. _release_01: release_01.rst
 .. _release_02: release_02.rst
 .. _release_03: release_03.rst
+.. _release_04: release_04.rst

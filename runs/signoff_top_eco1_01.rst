@@ -18,26 +18,26 @@ to ``runs/signoff.csv``, which the release run is held to.
     PASS  goals        4 of 4 items passed
     SIGNOFF PASS dpc_top_eco1: 31 passed; not applicable: antenna, faults, record
 
-=========================================  ================  ================
-Figure                                     ``signoff_top_04``  this run
+=========================================  ====================  ================
+Figure                                     ``signoff_top_04``    this run
                                            (release 1.2)
-=========================================  ================  ================
-Setup, func at SS (ps)                     +35.4             +8.8
-Hold, worst (ps)                           +8.3 (shift FF)   +6.0 (shift and
-                                                             capture, FF)
-Setup, shift and capture at SS (ps)        +449.2            +448.7
-Port registers about their mean (ps)       22.8              24.2
-IR drop, VDD / VSS                         0.87% / 0.95%     0.87% / 0.95%
-Power at the workload, TT (mW)             445.6             446.7
-Coverage, lines / branches                 99.4% / 98.7%     99.4% / 98.8%
-Mutants, all / control                     27 of 30 /        27 of 30 /
-                                           16 of 20          16 of 20
-Synthesized top cells                      25,628            28,171
-Cells added / removed / moved / resized    n/a               3,567 / 302 / 0
-                                                             / 0
-Nets rerouted                              n/a               6,360
-DRC windows                                308 of 1,536      308 of 1,536
-=========================================  ================  ================
+=========================================  ====================  ================
+Setup, func at SS (ps)                     +35.4                 +8.8
+Hold, worst (ps)                           +8.3 (shift FF)       +6.0 (shift and
+                                                                 capture, FF)
+Setup, shift and capture at SS (ps)        +449.2                +448.7
+Port registers about mean, func SS (ps)    22.8                  21.8
+IR drop, VDD / VSS                         0.87% / 0.95%         0.87% / 0.95%
+Power at the workload, TT (mW)             445.6                 446.7
+Coverage, lines / branches                 99.4% / 98.7%         99.4% / 98.8%
+Mutants, all / control                     27 of 30 /            27 of 30 /
+                                           16 of 20              16 of 20
+Synthesized top cells                      25,628                28,171
+Cells added / removed / moved / resized    n/a                   3,567 / 302 / 0
+                                                                 / 0
+Nets rerouted                              n/a                   6,360
+DRC windows                                308 of 1,536          308 of 1,536
+=========================================  ====================  ================
 
 The worst func path at SS is ``dose_ready`` to ``u_output.dose_data[22]``,
 27 ps worse than in the release, through a hold buffer that the ECO's repair
