@@ -208,9 +208,8 @@ early run on each placed database, the project's own reset, SLVT,
 idle-power and scan shift checks, and the equivalence proofs of the last
 netlists and of the Booth mutant. It runs in three lanes side by side at a
 pinned 15 threads. `.ci/run` calls it on a clean clone; it passed in
-31 minutes (1,853 s) on a clean clone of commit 979b548 with an empty `HOME`
-on this machine (15 cores), which has ECO 1's stage, patches and sign-off
-configuration.
+33 minutes (1,964 s) on a clean clone of commit 3e513b8, the release 1.3
+records included, with an empty `HOME` on this machine (15 cores).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and ECO 1 on
 the released top, runs the whole `signoff run --release` for the tile, the
