@@ -7,8 +7,8 @@ ports, registers and beat formats are in the interface description, the
 timing budgets and the floorplan in the specification.
 
 From release 1.3 the block is the top of ECO 1 (run record ``eco1_01``),
-which adds the DOSE_MAX register and keeps every port, pin and placed cell
-of release 1.2. Figures named "hand-off run" come from ``make handoff`` on
+which adds the DOSE_MAX register and keeps every port and pin of release
+1.2, and every placed cell but the 302 gates that it removed. Figures named "hand-off run" come from ``make handoff`` on
 that layout, built from a clean checkout of commit 734e311 as in the
 release run ``release_04``. Every
 timing figure of the top rests on the typical-only bank view and on the
@@ -102,7 +102,7 @@ Clock           SS (ps)   TT (ps)   FF (ps)
 ==============  ========  ========  ========
 
 These are the mean arrivals at the port registers in sign-off of the ECO's
-top (``release_04``); release 1.2's were 2 to 3 ps earlier. The insertion to
+top (``release_04``); release 1.2's were 1 to 3 ps earlier. The insertion to
 the tile registers is 589.8 ps at SS and 326.9 ps at FF against the 650 ps
 limit, and the banks lead the registers by 72.6 to 93.2 ps at SS against the
 specification's 60 to 100 ps, and 38.0 to 59.1 ps at FF (``make

@@ -111,9 +111,10 @@ worst func path elsewhere than the flow's timer: ``dose_ready`` to
 ECO's hold repair put ``eco1_hold24730`` (29 ps at SS) in front of that
 register; of its 234 hold buffers, 47 came from the round that times shift
 and capture in extra scenes of one session, where port delays read wrong by
-up to 12 ps (a note in ``flow/load.tcl``). Confining that round to the new
-scan hops would give the margin back; it was not tried, and the layout
-passes sign-off as it is.
+up to 12 ps (a note in ``flow/load.tcl``). Which round added
+``eco1_hold24730`` was not traced, so it is not known whether confining that
+round to the new scan hops would give the margin back; it was not tried, and
+the layout passes sign-off as it is.
 
 Not checked here: the whole sign-off run of the ECO and the own checks on
 this layout (see the release record).

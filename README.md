@@ -175,9 +175,10 @@ Open:
   `u_output.dose_data[22]`, so the top's worst func path, `dose_ready` to
   `dose_data`, reads +8.8 ps in sign-off against +35.4 ps in release 1.2. Of
   its 234 hold buffers, 47 came from the round that times shift and capture
-  in extra scenes of one session, where port delays read wrong; confining
-  that round to the new scan hops should give the margin back, and was not
-  tried ([runs/eco1_01.rst](runs/eco1_01.rst)).
+  in extra scenes of one session, where port delays read wrong. Which round
+  added this buffer was not traced, so confining that round to the new scan
+  hops may or may not give the margin back; it was not tried
+  ([runs/eco1_01.rst](runs/eco1_01.rst)).
 - The ECO's compare flags and ceiling copies add 336 registers to the spine
   and banks, where a cap at the output would have needed none, because no
   register stage there had room for the compare and select at SS
