@@ -33,7 +33,7 @@ Floorplan           each level's placed database: die against the    specificati
 
 The third release run (run record ``release_03``) ran every check below
 on the layout of commit be525c2, and every one passed; its figures stand in
-that record and in the README. The results sections below record earlier runs, each naming its
+that record. The results sections below record earlier runs, each naming its
 commit.
 
 ``make checks`` runs the first three, the reset check on the RTL and on the

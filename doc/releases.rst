@@ -1,0 +1,219 @@
+Release notes
+=============
+
+Whipcord-DPC has had four releases of one design, the engine tile
+``dpc_tile`` and the top ``dpc_top`` with its 24 plane banks. Each release
+has a tag and a release run.
+
+=======  ======  ================  ===============================================
+Release  Tag     Release run       Content
+=======  ======  ================  ===============================================
+1.3      v1.3    ``release_04``    release 1.2 with ECO 1, a programmable dose
+                                   ceiling, on its routed top
+1.2      v1.2    ``release_03``    the tile and top of release 1.3 without the ECO
+1.1      v1.1    ``release_02``    a top whose clock tree gave double spacing to
+                                   the nets into the tiles' clock pins
+1.0      v1.0    ``release_01``    the double spacing of release 1.1 and, besides,
+                                   bank clocks set only at the clock tree stage
+=======  ======  ================  ===============================================
+
+RTL freeze is declared at commit c738550. From release 1.2 the RTL is
+locked, and ECO 1 changes it only through its patch. The frozen outlines
+are the ones that the specification gives in its Floorplan section:
+
+=====  ===================  ============
+Level  Outline (um)         Area (um2)
+=====  ===================  ============
+tile   69.066 x 95.850      6,620.0
+top    474.660 x 318.060    150,970.4
+=====  ===================  ============
+
+The floorplan stage keeps these outlines, and the floorplan check compares
+each die with them.
+
+Release 1.3
+-----------
+
+Release 1.3 adds a programmable dose ceiling as a functional ECO on the
+released top. Register DOSE_MAX (0x01C) caps every dose on ``dose_data`` at
+its CEILING (interface description, section Dose ceiling). The ECO is a
+scripted stage on the routed top of release 1.2. The RTL change is a patch
+under ``eco/`` that make applies to a copy. The patched copy is synthesized,
+its changed cones are brought into the routed database, and the new cells
+take free sites without moving any placed cell (specification, section
+ECO 1).
+
+The release is the commit that follows the fourth release run (run record
+``release_04``). That run was made from commit 734e311, and later commits
+add its run records and change documents only. The same checkout still
+builds the databases of release 1.2 (``make gds views``) with the DEF
+checksums of ``release_03``, and ECO 1 starts from them. The tile's layout
+is that of ``route_tile_02``, and the ECO's is that of ``eco1_01`` on the
+top of ``route_top_09``.
+
+In ``release_04`` the whole sign-off run with the command's release bars
+(``--release``) ends in SIGNOFF PASS at the tile, at the release 1.2 top and
+at the ECO's top. The DRC of both tops passes on a second draw of windows,
+and all 15 own checks pass on the tile and the ECO's layout.
+
+- The cap sits in the east spine. It is split into a compare by nibbles on
+  the way into hop4 (in the banks for column 5) and a select on the way into
+  hop5. It is not at the output because the output streamer's beat and port
+  paths had 65 to 72 ps and 32 ps to spare at SS, and a cap there missed by
+  305 ps (run record ``eco1_01``).
+- The 3,567 cells that ECO 1 added lie along the east spine, in the banks of
+  column 5 and in the APB block. The picture of the routed top is drawn by
+  ``make eco1-image`` from its GDS and DEF, with the twelve tiles in two
+  rows, the 24 banks beside the spine, the M9 supply straps and these cells
+  as dots.
+- ``dpc_tile``, ``dpc_top`` (release 1.2) and ``dpc_top_eco1`` (release 1.3)
+  are signed off with ``--release``, each by a whole ``signoff run`` that
+  ends in SIGNOFF PASS. The tops are run on the tile GDS of the same run.
+- The ECO's sign-off run holds its frozen table (ports, pins, pin order,
+  outline, placement and clock tree against the released DEF, with each of
+  the 352 new registers and 302 removed gates listed) and its goals: 0 base
+  cells moved, and 3,567 cells added of at most 5,090.
+- Nothing stands in ``signoff/pending``, which is therefore absent.
+- The release bars count only the top's bench at the tile, not the tile's
+  own bench. The tile's mutants then stand at 26 of 30 and 19 of 20, above
+  the bars, where the ordinary run gives 29 of 30 and 20 of 20.
+- ``lock`` is not applicable in a clone without the locked limits beside it.
+  In the project's workspace ``signoff run --only lock`` passes for all
+  three configurations.
+
+Contents
+~~~~~~~~
+
+- The specification, the interface description, the design review table
+  (with the ECO's own review, E1 to E7), the integration notes and the
+  description of the own checks.
+- The whole RTL at full size and its self-checking testbench, with the named
+  runs of the specification's test plan, coverage and the mutation bars. For
+  ECO 1 there is a patch of each under ``eco/``, and the testbench's patch
+  is written from the interface description.
+- Both levels placed, routed, repaired by a scripted ECO stage on the routed
+  database and streamed to GDS at 680 ps inside the frozen outlines, with
+  every mode timed.
+- ECO 1, the dose ceiling, as a scripted stage on the released routed top.
+  The changed endpoints are proved by an SMT solver, routed nets are reused
+  where proved equal, and no base cell moves. The new flops are in the top
+  chains, and the stage does incremental routing, repair in every mode, fill
+  and GDS (run record ``eco1_01``).
+- The whole sign-off run with the release bars at the tile, the release 1.2
+  top and the ECO's top (SIGNOFF PASS), from a clean checkout by
+  ``make signoff``, and a second DRC draw at both tops.
+- The own checks on the tile and the ECO's layout: floorplan, slices, scan
+  shift (also after an idle period and after a swath), four-state reset,
+  SLVT, idle power on the routed netlists, flat timing, the clock plan
+  across the hierarchy, equivalence (the ECO's top against the patched RTL),
+  the Booth proof and the hand-off views.
+
+Further results
+~~~~~~~~~~~~~~~
+
+These results of release 1.3 are not targets of the specification, so the
+README's targets table leaves them out.
+
+============================  ==================  =====================================  ============================
+Result                        Limit               Measured                               Source
+============================  ==================  =====================================  ============================
+Power at the workload, TT     none                446.7 mW with tiles and banks          sign-off ``power``,
+                                                  (estimate)                             ``release_04``
+Tile cells (LANES = 4)        about 26,000,       27,982 synthesized                     sign-off ``size``
+                              limit plans 52,000
+Top cells, own logic          about 30,000,       28,171 synthesized (patched RTL)       sign-off ``size``
+                              limit plans 60,000
+Hand-off views read back      every view          pass for the tile and the ECO's top    ``make handoff``,
+                                                                                         ``release_04``
+Global route overflow         none before         none in the release top, none in the   ``route_top_09``,
+                              detailed routing    ECO's incremental route                ``eco1_01``
+============================  ==================  =====================================  ============================
+
+Estimates
+~~~~~~~~~
+
+Every timing figure of the tops, their power and their IR drop rest on the
+bank macro's typical-only Liberty view (10% derate either way). In sign-off
+they also rest on the tile's Liberty views. The IR drop takes each bank at
+10.3 mW, which is its Liberty's power and the 3 mW that the limits add,
+where the requirements take 3 mW. Idle power uses RTL activity without
+glitches.
+
+DRC coverage
+~~~~~~~~~~~~
+
+DRC at each top ran on 308 of its 1,536 windows in each of two draws (the
+default and ``--seed 7``). The two draws shared about half their windows, so
+each top was checked on about 470 windows, 31% of the die. At the tile DRC
+ran on 36 of 70 windows.
+
+Release 1.2
+-----------
+
+Release 1.2 (run record ``release_03``) is the same tile and top as release
+1.3 without the ECO. The RTL is locked from this release on. Its top's worst
+func path, ``dose_ready`` to ``dose_data``, reads +35.4 ps in sign-off. The
+checkout of release 1.3 still builds its databases, and
+``make handoff-v1.2`` writes its hand-off views.
+
+Release 1.1
+-----------
+
+Release 1.1 (run record ``release_02``) had a top whose clock tree gave
+double spacing to the nets into the tiles' clock pins. That left 6 tracks
+of global-route overflow for the detailed router to clear.
+
+Release 1.0
+-----------
+
+Release 1.0 (run record ``release_01``) had the double spacing of release
+1.1 and, besides, the bank clocks set only at the clock tree stage.
+
+Known weaknesses
+----------------
+
+These stand open in release 1.3.
+
+- **Top bench survivors.** At the top, two mutants of the whole draw survive
+  besides the Booth term: the reset of a spine write register (mutant 0)
+  and the reset term of the spine column clock enable (mutant 18 in the
+  ECO's draw). Four mutants of the control draw survive as well (92, 99, 102
+  and 104). All of these are above the bars, and none of them changes
+  anything at the ports (run record ``bench_03``).
+- **Tile bench under the release bars.** The release bars leave out the
+  tile's own bench. Four mutants that it kills then survive: the line buffer
+  terms 14, 22 and 30 and the reset term of the tile clock gate (94). The
+  tile stays above the bars.
+- **Row counter.** The sequencer's row counter reaches its band bit 14 only
+  after 16,384 bands, which no run affords.
+- **Assertions before reset.** The RTL assertions of the sequencer and the
+  banks fire from an unreset start, so ``power_up`` switches them off until
+  reset.
+- **ECO mutants.** The ECO's logic had one mutant drawn, a ceiling bit of
+  the spine's copy stuck at 1, which ``test=passes`` caught. A low-nibble
+  compare term, which only doses just above the ceiling expose, has not
+  been drawn, so how well the bench finds such a fault is not measured.
+- **Hold buffer on the dose port.** The ECO's hold repair put a 29 ps buffer
+  in front of the port register ``u_output.dose_data[22]``. The top's worst
+  func path, ``dose_ready`` to ``dose_data``, therefore reads +8.8 ps in
+  sign-off against +35.4 ps in release 1.2. Of the ECO's 234 hold buffers,
+  47 came from the round that times shift and capture in extra scenes of one
+  session, where port delays read wrong. Which round added this buffer was
+  not traced, so confining that round to the new scan hops may or may not
+  give the margin back. This was not tried (run record ``eco1_01``).
+- **ECO registers.** The ECO's compare flags and ceiling copies add 336
+  registers to the spine and banks, where a cap at the output would have
+  needed none. No register stage at the output had room for the compare and
+  select at SS (run record ``eco1_01``).
+- **Repeated ECO steps.** The ECO stage repeats the release ECO's router
+  check and reports and its clock tree walk. These stay in the frozen flow's
+  scripts so that make rebuilds the databases of release 1.2 unchanged.
+- **Fixed tile clock share.** The ECO stage of the release reads a tile
+  register that drives a bank at its tile's clock pin plus a fixed 178 ps,
+  the mean tile share of the flat clock check, because the top sees the
+  tiles through their timing views. The figure must be measured again if
+  the tile's clock tree changes.
+- **Hand-off model port slack.** The hand-off model's port slack differs from
+  the block's own reading by up to 50 ps (the check's tolerance), because
+  the model counts from the mean arrival and the block from one register
+  near it.
