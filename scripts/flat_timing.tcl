@@ -422,6 +422,90 @@ foreach delay {max min} {
   report_checks -path_delay $delay -group_path_count 1 -format full_clock_expanded -digits 1 >> $report_file
 }
 
+# ENDPOINT SLACK
+# Optional: FLAT_ENDPOINTS lists pins or ports one a line, and
+# FLAT_ENDPOINT_SLACK (by default beside the report) gets the setup and hold
+# slack of each, in ps, with the startpoint of the worst path. A pin on a tile's boundary ends no path here,
+# so it takes the worst path through it. The dump sets no figure.
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+  set names {}
+  set handle [open $::env(FLAT_ENDPOINTS)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne ""} {
+      lappend names [string trim $line]
+    }
+  }
+  close $handle
+
+  set leaves {}
+  set crossings {}
+  set missing {}
+  foreach name $names {
+    set pin [get_ports -quiet $name]
+    if {[llength $pin]} {
+      lappend leaves $name $pin
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      lappend missing $name
+    } elseif {[get_property $pin is_hierarchical]} {
+      lappend crossings $name $pin
+    } else {
+      lappend leaves $name $pin
+    }
+  }
+
+  # Worst path per endpoint and check, as {slack startpoint} keyed by name.
+  set worst [dict create]
+  proc keep_worst {check name end} {
+    global worst
+    set slack [get_property $end slack]
+    if {![dict exists $worst $check,$name] || $slack < [lindex [dict get $worst $check,$name] 0]} {
+      dict set worst $check,$name [list $slack [get_full_name [get_property $end startpoint]]]
+    }
+  }
+  foreach {check delay} {setup max hold min} {
+    if {[llength $leaves]} {
+      set by_pin [dict create]
+      foreach {name pin} $leaves {
+        dict set by_pin [get_full_name $pin] $name
+      }
+      foreach end [find_timing_paths -to [lmap {name pin} $leaves { set pin }] \
+                     -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+        set key [get_full_name [get_property $end endpoint]]
+        if {[dict exists $by_pin $key]} {
+          keep_worst $check [dict get $by_pin $key] $end
+        }
+      }
+    }
+    foreach {name pin} $crossings {
+      foreach end [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        keep_worst $check $name $end
+      }
+    }
+  }
+
+  set dump_file [file rootname $report_file].endpoints.tsv
+  if {[info exists ::env(FLAT_ENDPOINT_SLACK)] && $::env(FLAT_ENDPOINT_SLACK) ne ""} {
+    set dump_file $::env(FLAT_ENDPOINT_SLACK)
+  }
+  set dump [open $dump_file w]
+  puts $dump "endpoint\tkind\tsetup_ps\thold_ps\tsetup_startpoint\thold_startpoint"
+  foreach name $names {
+    set kind [expr {$name in $missing ? "missing" : ([dict exists $crossings $name] ? "through" : "end")}]
+    set row [list $name $kind]
+    foreach check {setup hold} {
+      lappend row [expr {[dict exists $worst $check,$name] ? [format %.1f [lindex [dict get $worst $check,$name] 0]] : "-"}]
+    }
+    foreach check {setup hold} {
+      lappend row [expr {[dict exists $worst $check,$name] ? [lindex [dict get $worst $check,$name] 1] : "-"}]
+    }
+    puts $dump [join $row \t]
+  }
+  close $dump
+}
+
 # VERDICT
 puts [format "flat %-8s %s  verdict %s" $mode $corner [expr {[llength $failures] ? "FAIL ([join $failures {, }])" : "pass"}]]
 exit [expr {[llength $failures] ? 1 : 0}]
