@@ -1,0 +1,14 @@
+# THRESHOLD SWAP
+set vt_setup_guard 15.0          ;# ps at SS, every mode
+set vt_hold_guard 14.0           ;# ps at SS and FF, every mode
+set vt_port_margin {max 0.0 min 12.0} ;# ps over the guards on port paths
+set vt_tolerance 0.1             ;# ps that a path already below its guard may lose
+set vt_batch 500
+set vt_undo_rounds 20
+set vt_search_depth 3            ;# stages beside a path searched for the swap that slowed it
+set vt_delay_factor {SL 0.23 L 0.38}
+set vt_passes {SL 1 L 1}        ;# flavor and whether the added delay is estimated
+set clock_gate_masters ICG*
+set vt_kept_paths {}
+set vt_port_inputs {rd_* halo_* job_* cfg_* clk_en core_rst_n}
+set vt_port_outputs {wr_*}
