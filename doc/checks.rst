@@ -814,11 +814,12 @@ The runs differ from the release's in these points:
   (0 sinks), on the release's final database as well, while the scan shift
   showed every chain whole. It now follows up to 32.
 
-The ECO's top is now the product. ``make handoff`` writes the views of the
-tile and of the ECO's top under ``build/handoff/``, and
+``eco1-handoff`` (also ``make handoff-v1.3``) writes the views of the
+release tile and of the ECO's top under ``build/handoff_v1.3/``, and
 ``make handoff-v1.2`` writes those of release 1.2 under
-``build/handoff_v1.2/``. ``eco/checks.mk`` must be read before
-``scripts/handoff.mk``, or ``make handoff`` stops with an error.
+``build/handoff_v1.2/``. Both name every input of the hand-off, so that the
+defaults of ``make handoff``, which follow the latest release, never mix
+into them.
 
 Results on the ECO's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -865,3 +866,65 @@ Target                      Bad input                                       Resu
                             RTL                                             (38 s)
 ``eco1-handoff``            a GDS that does not exist                       FAIL: no rule to make it
 ==========================  ==============================================  ==============================================
+
+Release 1.4
+-----------
+
+Release 1.4 swaps cells of the routed tile and of the ECO's top to a higher
+threshold flavour of the same footprint, and changes nothing else. Both
+levels are therefore checked again by the same scripts, each target below
+running the release's target with the swapped files, and ``make vt-checks``
+runs them one at a time. The function is still that of ECO 1, so the RTL runs
+and the top's proof take the patched RTL.
+
+===========================  ==========================  =========================================
+Target                       Runs                        Release 1.4 inputs
+===========================  ==========================  =========================================
+``vt-check-floorplan``       the floorplan check, at     final database of each level
+                             both levels
+``vt-check-slices``          the slice check             the tile's final database and the
+                                                         release tile's slice plan
+``vt-check-scan``            ``check-scan-tile``,        routed netlists and chain reports
+                             ``check-scan-top`` and its
+                             idle and swath runs
+``vt-check-xstate``          ``check-xstate``            patched RTL and its design description
+``vt-check-xstate-gates``    ``check-xstate-gates``      routed netlists
+``vt-check-vt``              ``check-vt``                routed netlists
+``vt-check-idle-power``      ``check-idle-power``        bench of the patched RTL, routed netlists
+                                                         and SPEF
+``vt-flat-timing``           ``flat-timing``             routed netlists and SPEF
+``vt-check-clock-tree``      ``check-clock-tree``        routed netlists and SPEF
+``vt-equiv``                 ``equiv-tile`` and          the tile against the frozen RTL, the top
+                             ``equiv-top``               against the patched RTL
+``equiv-booth``              itself                      none, since it reads no layout
+``vt-handoff``               ``handoff``                 final databases, GDS and the tile's views
+===========================  ==========================  =========================================
+
+The scratch files go to ``build/checks/vt/``, ``build/scan/vt/``,
+``build/flat/vt/`` and ``build/equiv/vt/``. The floorplan and slice checks
+read the placed database of their folder, so each level's final database is
+linked under the placed name into a folder of its own, with the release
+tile's ``slices.txt`` beside the tile's (``VT_SLICES_PLAN``).
+
+``VT_CHECK_TILE_LAYOUT``, ``VT_CHECK_TILE_VIEWS`` and
+``VT_CHECK_TOP_LAYOUT`` choose the files that the checks read, and default
+to the swap's folders. A stand-in must be given there and never as
+``VT_TILE_LAYOUT``, ``VT_TILE_VIEWS`` or ``VT_TOP_LAYOUT``. Those also name
+the folders that the swap writes, and the swap empties its folder first.
+Make stops with an error when one of them names a released layout folder.
+
+The swapped layouts are now the product. ``make handoff`` writes the views
+of both swapped levels under ``build/handoff/``. ``scripts/vt_checks.mk``
+sets these defaults and must be read before ``scripts/handoff.mk``, or
+``make handoff`` stops with an error.
+
+Results
+~~~~~~~
+
+The targets have not yet run on the swapped layouts. With release 1.3's
+layouts as the stand-in (``VT_CHECK_TILE_LAYOUT=build/dpc_tile/layout``,
+``VT_CHECK_TOP_LAYOUT=build/dpc_top_eco1/layout``,
+``VT_CHECK_TILE_VIEWS=build/dpc_tile/views``) every target passed with the
+figures of the ECO's table above, and the slice check found all 3,144 slice
+flops of the final tile database at their slots. ``equiv-booth`` was not run
+again.

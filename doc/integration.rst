@@ -247,8 +247,9 @@ into ``build/handoff/LEVEL/``. The top's views are written one corner a
 session, from a copy of the ``func`` SDC without ``set_driving_cell``, as the
 tile's are. The inputs are the make variables ``HANDOFF_TOP_ODB``,
 ``HANDOFF_TOP_GDS``, ``HANDOFF_TILE_ODB``, ``HANDOFF_TILE_GDS`` and
-``HANDOFF_TILE_VIEWS``, which default to the tile's and the ECO's top's
-files. ``make handoff-v1.2`` writes release 1.2's views under
+``HANDOFF_TILE_VIEWS``, which default to the files of release 1.4, the
+swapped tile and top. ``make handoff-v1.3`` and ``make handoff-v1.2`` write
+the views of the earlier releases under ``build/handoff_v1.3/`` and
 ``build/handoff_v1.2/``.
 
 ============================  ======================================================

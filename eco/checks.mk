@@ -99,23 +99,18 @@ eco1-check-clock-tree: $(ECO1_FLAT_INPUTS)
 	$(ECO1_MAKE) check-clock-tree $(ECO1_FLAT)
 
 # HAND-OFF VIEWS
-# The ECO's top is the product, so make handoff takes the top's views from the
-# ECO's database. The defaults below must be read before scripts/handoff.mk,
-# whose rules would otherwise keep the release's top without a word.
-ifneq ($(filter scripts/handoff.mk,$(MAKEFILE_LIST)),)
-ifneq ($(filter handoff handoff-check handoff-views,$(MAKECMDGOALS)),)
-$(error eco/checks.mk is read after scripts/handoff.mk, so make handoff would write the release's top)
-endif
-endif
-
-HANDOFF_TOP_ODB ?= $(ECO1_TOP_ODB)
-HANDOFF_TOP_GDS ?= $(ECO1_TOP_GDS)
+# Release 1.3's views, the release tile with the ECO's top, in a folder of
+# their own. make handoff writes those of the latest release.
 HANDOFF_V1_2 ?= $(BUILD)/handoff_v1.2
+HANDOFF_V1_3 ?= $(BUILD)/handoff_v1.3
 
 eco1-handoff: $(ECO1_TOP_ODB) $(ECO1_TOP_GDS)
-	$(ECO1_MAKE) handoff HANDOFF_TOP_ODB=$(ECO1_TOP_ODB) HANDOFF_TOP_GDS=$(ECO1_TOP_GDS)
+	$(ECO1_MAKE) handoff HANDOFF=$(HANDOFF_V1_3) HANDOFF_TILE_ODB=$(ECO1_TILE_LAYOUT)/11_final.odb \
+	  HANDOFF_TILE_GDS=$(ECO1_TILE_LAYOUT)/dpc_tile.gds HANDOFF_TILE_VIEWS=$(TILE_VIEWS) \
+	  HANDOFF_TOP_ODB=$(ECO1_TOP_ODB) HANDOFF_TOP_GDS=$(ECO1_TOP_GDS)
 
-# Release 1.2's views, from the release's routed top.
+# Release 1.2's views, from the release's routed tile and top.
 handoff-v1.2:
-	$(ECO1_MAKE) handoff HANDOFF=$(HANDOFF_V1_2) HANDOFF_TOP_ODB=$(dpc_top_DIR)/11_final.odb \
-	  HANDOFF_TOP_GDS=$(dpc_top_GDS)
+	$(ECO1_MAKE) handoff HANDOFF=$(HANDOFF_V1_2) HANDOFF_TILE_ODB=$(dpc_tile_DIR)/11_final.odb \
+	  HANDOFF_TILE_GDS=$(dpc_tile_GDS) HANDOFF_TILE_VIEWS=$(TILE_VIEWS) \
+	  HANDOFF_TOP_ODB=$(dpc_top_DIR)/11_final.odb HANDOFF_TOP_GDS=$(dpc_top_GDS)
