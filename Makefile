@@ -72,8 +72,9 @@ early: $(EARLY_TILE) $(EARLY_TOP)
 
 # CONTINUOUS INTEGRATION
 # Sign-off on the sources at both levels and of the ECO, the layout flow at
-# full size with the ECO on the routed top, the early sign-off on each placed
-# database, and the project's own checks.
+# full size with the ECO on the routed top and the threshold swap at both
+# levels, the early sign-off on each placed database, and the project's own
+# checks.
 # signoff exits 0 on PARTIAL and OPEN, so only a failure fails the run.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 3
@@ -81,7 +82,7 @@ CI_LAYOUT_CORES ?= 8
 CI_SIGNOFF_CORES ?= 4
 CI_SIDE_CORES ?= 3
 
-.PHONY: ci ci-run ci-layout-lane ci-signoff-top ci-side-lane ci-signoff-tile
+.PHONY: ci ci-run ci-layout-lane ci-signoff-top ci-side-lane ci-signoff-tile ci-signoff-vt
 
 # The run is three lanes side by side, each one job at a time, so it takes at
 # most CI_LAYOUT_CORES + CI_SIGNOFF_CORES + CI_SIDE_CORES threads (15). The
@@ -97,10 +98,12 @@ ci-run: ci-layout-lane ci-signoff-top ci-side-lane
 
 # LAYOUT LANE
 # The tile's views and GDS come straight after its route, so that they are in
-# place before the top's flow and the early run of the top need them.
+# place before the top's flow and the early run of the top need them. The
+# threshold swap then runs on the routed tile and on the ECO's top.
 ci-layout-lane: synth-tile synth-top dpc_tile_route views dpc_tile_gds dpc_top_route ci-flow \
   check_floorplan dpc_top_gds check-vt check-xstate check-xstate-gates equiv equiv-booth check-scan check-idle-power \
-  eco1-layout eco1-route-check eco1-equiv
+  eco1-layout eco1-route-check eco1-equiv \
+  vt-tile-layout vt-tile-views vt-top-layout vt-route-check vt-equiv
 
 # SIGN-OFF LANE
 # The top, then the ECO on its patched sources.
@@ -111,10 +114,18 @@ ci-signoff-top: $(BUILD)/dpc_top_eco1/src/patched.done
 # SIDE LANE
 # The early runs wait behind the tile's sign-off checks, by which time the
 # layout lane has placed both levels.
-ci-side-lane: rtl-lint ci-signoff-tile dpc_tile_early dpc_top_early
+ci-side-lane: rtl-lint ci-signoff-tile ci-signoff-vt dpc_tile_early dpc_top_early
 
 ci-signoff-tile:
 	signoff run signoff/dpc_tile.toml --only $(CI_CHECKS) -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_tile.ci
+
+# Release 1.4's configurations share their design description, RTL and
+# benches with dpc_tile and dpc_top_eco1, so design, bench, coverage and
+# mutants would only repeat those runs. The lock check is their own, since it
+# holds each configuration to the locked limits of its level.
+ci-signoff-vt:
+	signoff run signoff/dpc_tile_vt.toml --only lock -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_tile_vt.ci
+	signoff run signoff/dpc_top_vt.toml --only lock -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_top_vt.ci
 
 clean-synth:
 	rm -rf $(BUILD)/dpc_tile/synth $(BUILD)/dpc_top/synth $(STAMPS)/synth_*
@@ -134,5 +145,11 @@ VT_NETLISTS = dpc_tile=$(BUILD)/dpc_tile/layout/dpc_tile.v dpc_top=$(BUILD)/dpc_
 -include eco/eco.mk
 -include eco/checks.mk
 -include tools/eco_equiv.mk
+# Release 1.4: the threshold swap on the routed tile and top, and the own
+# checks on its layouts.
+-include flow/vt.mk
+-include scripts/leakage.mk
+-include scripts/vt_checks.mk
+-include tools/vt_equiv.mk
 -include scripts/handoff.mk
 -include scripts/release.mk

@@ -1,27 +1,32 @@
 # RELEASE SIGN-OFF
-# Every level to GDS and the ECO on the released top, then the whole sign-off
-# run of the tile, the top and the ECO with the release bars, another draw of
-# the DRC windows at the top and in the ECO, and the project's own checks on
-# the tile and the ECO's top. A build step that fails stops the run. The
-# sign-off runs and the checks all run whatever the others give, and the
-# summary fails unless every configuration says SIGNOFF PASS, both extra DRC
-# draws pass and every check passes.
+# Release 1.4: release 1.2's levels to GDS, ECO 1 on its top and the threshold
+# swap at both levels, then the whole sign-off run of the swapped tile and top
+# with the release bars, another draw of the DRC windows at each level, and
+# the project's own checks on both swapped layouts. A build step that fails
+# stops the run. The sign-off runs and the checks all run whatever the others
+# give, and the summary fails unless every configuration says SIGNOFF PASS,
+# every extra DRC draw passes and every check passes.
 RELEASE_DIR := $(BUILD)/signoff
 RELEASE_SUMMARY := $(RELEASE_DIR)/summary.txt
-RELEASE_LEVELS := dpc_tile dpc_top dpc_top_eco1
-RELEASE_BUILD := synth gds views eco1-gds
-RELEASE_DRC_LEVELS := dpc_top dpc_top_eco1
-RELEASE_DRC_SEED ?= 7
-RELEASE_CHECKS := dpc_tile_check_floorplan dpc_tile_check_slices check-scan-tile equiv-tile equiv-booth \
-  eco1-check-floorplan eco1-check-scan eco1-check-xstate eco1-check-xstate-gates eco1-check-vt \
-  eco1-check-idle-power eco1-flat-timing eco1-check-clock-tree eco1-equiv handoff
+RELEASE_LEVELS := dpc_tile_vt dpc_top_vt
+RELEASE_BUILD := synth gds views eco1-gds vt-gds vt-tile-views
+RELEASE_DRC_LEVELS := dpc_tile_vt dpc_top_vt
+RELEASE_DRC_SEED ?= 11
+RELEASE_CHECKS := vt-check-floorplan vt-check-slices vt-check-scan vt-check-xstate vt-check-xstate-gates \
+  vt-check-vt vt-check-idle-power vt-flat-timing vt-check-clock-tree vt-equiv equiv-booth handoff
 SIGNOFF_JOBS ?= 8
 RELEASE_FLAGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # A recipe line that names $(MAKE) runs even under make -n. The checks' lines
 # also write their status, so they call make through this name instead.
 RELEASE_CHECK_MAKE = $(MAKE) $(RELEASE_FLAGS)
 
-.PHONY: signoff release-build release-signoff release-drc release-checks signoff-summary signoff-record
+# Earlier releases, each signed off whole into a folder of its own.
+SIGNOFF_V1_2 := dpc_tile dpc_top
+SIGNOFF_V1_3 := dpc_tile dpc_top_eco1
+RECORD_LEVELS ?= $(RELEASE_LEVELS)
+
+.PHONY: signoff release-build release-signoff release-drc release-checks signoff-summary signoff-record \
+  signoff-v1.2 signoff-v1.3
 
 signoff:
 	@rm -rf $(RELEASE_DIR)/checks $(RELEASE_SUMMARY) $(foreach level,$(RELEASE_LEVELS),$(RELEASE_DIR)/$(level).log) \
@@ -36,23 +41,29 @@ signoff:
 release-build:
 	$(foreach target,$(RELEASE_BUILD),$(MAKE) $(RELEASE_FLAGS) $(target) &&) true
 
-# The tile first, because the top's levels check looks for the tile's run in
-# its default folder. A release run can't record, and its figures are held to
-# runs/signoff.csv, which signoff-record writes from whole runs beforehand.
+# The arguments are the folder, the configurations, the run's option and the
+# log's suffix. The tile goes first, because the top's levels check reads the
+# tile's run from the folder beside its own.
+whole_runs = mkdir -p $(1); $(foreach level,$(2),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) $(3) \
+  --out $(1)/$(level) > $(1)/$(level)$(4).log 2>&1; grep -E '^SIGNOFF ' $(1)/$(level)$(4).log | tail -1;)
+
+# A release run can't record, and its figures are held to runs/signoff.csv,
+# which signoff-record writes from whole runs beforehand.
 release-signoff:
-	@mkdir -p $(RELEASE_DIR)
-	$(foreach level,$(RELEASE_LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --release \
-	  --out $(RELEASE_DIR)/$(level) > $(RELEASE_DIR)/$(level).log 2>&1; \
-	  grep -E '^SIGNOFF ' $(RELEASE_DIR)/$(level).log | tail -1;)
+	$(call whole_runs,$(RELEASE_DIR),$(RELEASE_LEVELS),--release,)
 
+# RECORD_LEVELS='dpc_tile dpc_top dpc_top_eco1' records the earlier releases.
 signoff-record:
-	@mkdir -p $(RELEASE_DIR)
-	$(foreach level,$(RELEASE_LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --record \
-	  --out $(RELEASE_DIR)/$(level) > $(RELEASE_DIR)/$(level).record.log 2>&1; \
-	  grep -E '^SIGNOFF ' $(RELEASE_DIR)/$(level).record.log | tail -1;)
+	$(call whole_runs,$(RELEASE_DIR),$(RECORD_LEVELS),--record,.record)
 
-# The DRC check reads a draw of the die's windows. Each top layout is read
-# once more in another draw, in a folder of its own.
+signoff-v1.2: gds views
+	$(call whole_runs,$(RELEASE_DIR)/v1.2,$(SIGNOFF_V1_2),--release,)
+
+signoff-v1.3: gds views eco1-gds
+	$(call whole_runs,$(RELEASE_DIR)/v1.3,$(SIGNOFF_V1_3),--release,)
+
+# The DRC check reads a draw of the die's windows. Each layout is read once
+# more in another draw, in a folder of its own.
 release-drc:
 	@mkdir -p $(RELEASE_DIR)
 	$(foreach level,$(RELEASE_DRC_LEVELS),signoff run signoff/$(level).toml --only drc --seed $(RELEASE_DRC_SEED) \
