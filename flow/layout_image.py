@@ -38,10 +38,20 @@ try:
     mark_def
 except NameError:
     mark_def = ""
+# A list of instance names, one a line with anything after the name ignored,
+# may stand in for the patterns.
+try:
+    mark_list
+except NameError:
+    mark_list = ""
 if mark_def:
     import fnmatch
     import re
-    patterns = mark_patterns.split(",")
+    patterns = mark_patterns.split(",") if not mark_list else []
+    listed = set()
+    if mark_list:
+        with open(mark_list) as handle:
+            listed = {line.split()[0].replace("\\", "") for line in handle if line.strip()}
     dot = int(float(mark_um) / layout.dbu)
     marked = layout.layer(1100, 0)
     units = 1000.0
@@ -51,7 +61,10 @@ if mark_def:
             if match:
                 units = float(match.group(1))
             match = re.match(r"\s*- (\S+) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
-            if match and any(fnmatch.fnmatchcase(match.group(1).replace("\\", ""), p) for p in patterns):
+            if not match:
+                continue
+            name = match.group(1).replace("\\", "")
+            if name in listed or any(fnmatch.fnmatchcase(name, p) for p in patterns):
                 x = int(int(match.group(2)) / units / layout.dbu)
                 y = int(int(match.group(3)) / units / layout.dbu)
                 top.shapes(marked).insert(pya.Box(x, y, x + dot, y + dot))
