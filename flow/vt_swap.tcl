@@ -137,21 +137,11 @@ while {[llength $clock_nets]} {
 }
 
 # KEPT PATHS
-# Paths that must keep their slack exactly: every cell on them, and every
-# cell that loads one of their nets, keeps its master.
+# Paths that must keep their slack: every cell from the ports to the first
+# registers keeps its master, and so every load of their nets does too.
 set kept_cells [dict create]
 foreach {from_ports reason} $vt_kept_paths {
-  set cone [fanout_cells [port_nets $from_ports]]
-  dict for {name inst} $cone {
-    dict set kept_cells $name $inst
-    if {![[$inst getMaster] isSequential]} {
-      foreach net [output_nets $inst] {
-        dict for {load_name load} [fanout_cells [list $net]] {
-          dict set kept_cells $load_name $load
-        }
-      }
-    }
-  }
+  set kept_cells [dict merge $kept_cells [fanout_cells [port_nets $from_ports]]]
 }
 
 # PORT PATHS
@@ -366,8 +356,8 @@ proc nearby_cells {insts depth} {
 # Candidates go in order of leakage saved per picosecond that the swap adds
 # to the cell's slowest arc, in batches. A batch takes only cells whose
 # slack, less that added delay, stays above their guard. The estimate takes
-# the largest ratio of the flavors' delays, and a pass without it tries the
-# cells that it held back on their slack alone. After each batch the paths
+# the largest ratio of the flavors' delays. A pass can also be set to go
+# without it, trying every cell on its slack alone. After each batch the paths
 # that fell short get their batch swaps undone, the cells that save least
 # per picosecond first, until every path holds again.
 set swapped [dict create]
