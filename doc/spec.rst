@@ -829,6 +829,100 @@ registers of the changed cones in the patched synthesis. The release top grew
 2.2 times from its synthesized netlist to its routed cells, taps and clock
 tree included, and the ECO adds neither taps nor a tree.
 
+Leakage recovery (release 1.4)
+------------------------------
+
+The head's thermal budget caps SLVT at 25% of the cells, and that budget is
+spent at SS (0.63 V, 100 C), where the cells leak several times what they
+leak at TT. Release 1.4 therefore takes leakage out of release 1.3 without
+changing its layout. Cells of the routed tile and of ECO 1's routed top move
+to a higher threshold flavor wherever timing allows. The tile is swapped
+first, and the top is then timed with the swapped tile's views.
+
+Only cell masters change. A cell moves one flavor up, SLVT to LVT or LVT to
+RVT, to the master of the same name and footprint, and it may take both
+steps in turn. The size, site and every pin's shapes of the two masters are
+compared by query, and a pair that differs is never swapped. No cell moves,
+none is added or removed, and no wire changes. The GDS is streamed anew and
+the tile's Liberty views are written anew, while its LEF stays that of
+release 1.3. These cells keep their masters:
+
+- the clock network, found by walking from each clock source to the register
+  clock pins: tree buffers and inverters, clock gates and the gating logic of
+  the wrappers (the registers themselves may swap);
+- dont-touch cells;
+- at the top, the cells on the paths from ``dose_ready`` and every cell that
+  loads one of their nets, so that ECO 1's tightest path, ``dose_ready`` to
+  ``dose_data`` at +8.8 ps in sign-off, keeps its slack.
+
+Candidates are ordered by the leakage that a swap saves at SS per
+picosecond that it adds to the cell's slowest arc. The added delay is
+estimated from the largest ratio of the flavors' characteristic delays, 1.23
+from SLVT to LVT and 1.38 from LVT to RVT. A cell joins a batch only if its
+setup slack, less that estimate, stays above its guard. A register also
+needs its hold slack above the hold guard, because its hold time changes
+with its flavor. Batches hold 500 cells at the tile and 1,000 at the top.
+
+Each batch is timed in every mode at SS and FF on the released parasitics.
+Where a path falls short of its bound, the batch's swaps on it are undone,
+cheapest first, until the estimated deficit is made up. Where the path holds
+none, the search widens one stage at a time, up to three stages beside the
+path, and takes in the registers on the same clock leaf, because all of
+these change the path through load and slew. If no short path has a swap
+near it, the cheaper half of the batch is undone. A batch that still leaves
+a path short after 20 rounds is undone whole.
+
+=========================================  ====================  ====================
+Bound                                      Setup at SS           Hold at SS and FF
+=========================================  ====================  ====================
+Every path of both levels                  15 ps                 14 ps
+Tile paths from or to a port, and the      15 ps                 26 ps
+cells from a port to its first register
+or from the last register to a port
+Endpoint under its bound before the swap   loses at most 0.1 ps  loses at most 0.1 ps
+=========================================  ====================  ====================
+
+The results of the swap are in run record ``vt_01``.
+
+Guard band
+~~~~~~~~~~
+
+The guard covers the slack that the flow's timer can read beyond the two
+checks that the release must pass, sign-off and flat timing. Run record
+``vt_guard_01`` compares the three endpoint by endpoint on release 1.3's
+layouts. The largest differences in the flow's favour are these:
+
+- Setup at SS in ``func``: 3.3 ps over sign-off at the tile and 3.6 ps at
+  the top. Over flat timing it reads 0.1 ps more inside the tile, but
+  14.5 ps more on the top's ``bm`` link, whose flat check counts the budgets
+  from the link's own registers, clocked 17.7 ps later than the mean of
+  every register.
+- Hold at FF: 8.3 ps over sign-off at the top, on scan port paths, because
+  sign-off picks a port reference register for each corner and the flow one
+  for both. At the tile, 12.0 ps over flat timing on the loops of the
+  ``wr_b`` output registers, whose port driver also feeds the register's own
+  enable. The tile SDC loads every output with 4 fF, where the real net at
+  the top is 0.26 fF.
+- Hold at SS: 13.6 ps over sign-off at the top, on ``apb_pwdata`` paths,
+  again from the port reference.
+
+Hence 15 ps of setup and 14 ps of hold. The output load is a cause of the
+tile's own that can add to the others, so its port paths keep 12 ps more of
+hold. They need no more setup, because in ``func`` every tile port path reads
+at least 3.0 ps less setup slack in the tile than in flat timing. The test
+modes differ more (up to 21.4 ps at the top and 333.5 ps on the tile's
+``scan_out``), but at the 5 ns shift period these modes keep hundreds of
+picoseconds of setup (+448.7 ps at the top in release 1.3's sign-off).
+
+A smaller setup guard at the tile alone is not taken. Sign-off reads the
+tile's worst setup at +14.7 ps, and the swap may lower that by at most 1 ps.
+Endpoints under the guard before the swap keep their slack, but the others
+can be spent down to the guard. At 15 ps in the flow an endpoint stays at
+13.7 ps or more in sign-off unless the flow reads it more than 1.3 ps high,
+which fewer than 1% of the compared endpoints do (99th percentile 0.3 ps).
+The largest difference, 3.3 ps, would still leave 11.7 ps, so the sign-off of
+the swapped tile remains the check.
+
 Test plan
 ---------
 
