@@ -120,12 +120,13 @@ ci-signoff-tile:
 	signoff run signoff/dpc_tile.toml --only $(CI_CHECKS) -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_tile.ci
 
 # Release 1.4's configurations share their design description, RTL and
-# benches with dpc_tile and dpc_top_eco1, so design, bench, coverage and
-# mutants would only repeat those runs. The lock check is their own, since it
-# holds each configuration to the locked limits of its level.
+# benches with dpc_tile and dpc_top_eco1, so bench, coverage and mutants would
+# only repeat those runs. Lock and design are their own: each configuration is
+# held to the locked limits of its level and read whole. In a clone without
+# the locked files lock has nothing to judge, and a run of it alone fails.
 ci-signoff-vt:
-	signoff run signoff/dpc_tile_vt.toml --only lock -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_tile_vt.ci
-	signoff run signoff/dpc_top_vt.toml --only lock -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_top_vt.ci
+	signoff run signoff/dpc_tile_vt.toml --only lock,design -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_tile_vt.ci
+	signoff run signoff/dpc_top_vt.toml --only lock,design -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_top_vt.ci
 
 clean-synth:
 	rm -rf $(BUILD)/dpc_tile/synth $(BUILD)/dpc_top/synth $(STAMPS)/synth_*
