@@ -1,7 +1,7 @@
 # THRESHOLD SWAP
 set vt_setup_guard 15.0          ;# ps at SS, every mode
 set vt_hold_guard 14.0           ;# ps at SS and FF, every mode
-set vt_port_margin {max 0.0 min 0.0}
+set vt_port_margin {max 7.0 min 0.0} ;# ps over the guards on port paths
 set vt_tolerance 0.1             ;# ps that a path already below its guard may lose
 set vt_batch 1000
 set vt_undo_rounds 20
@@ -10,5 +10,5 @@ set vt_delay_factor {SL 0.23 L 0.38}
 set vt_passes {SL 1 L 1}        ;# flavor and whether the added delay is estimated
 set clock_gate_masters ICG*
 set vt_kept_paths {dose_ready "ECO 1 left its capture registers 8.8 ps of setup in sign-off"}
-set vt_port_inputs {}
-set vt_port_outputs {}
+set vt_port_inputs {bm_* dose_* apb_* core_rst_n}
+set vt_port_outputs {bm_* dose_* apb_* irq}
