@@ -879,6 +879,8 @@ Every path of both levels                  15 ps                 14 ps
 Tile paths from or to a port, and the      15 ps                 26 ps
 cells from a port to its first register
 or from the last register to a port
+Top paths from or to a port, and the       22 ps                 14 ps
+cells between a port and its registers
 Endpoint under its bound before the swap   loses at most 0.1 ps  loses at most 0.1 ps
 =========================================  ====================  ====================
 
@@ -913,6 +915,16 @@ at least 3.0 ps less setup slack in the tile than in flat timing. The test
 modes differ more (up to 21.4 ps at the top and 333.5 ps on the tile's
 ``scan_out``), but at the 5 ns shift period these modes keep hundreds of
 picoseconds of setup (+448.7 ps at the top in release 1.3's sign-off).
+
+The top's port paths keep 7 ps of setup more. The flat check counts each
+link's budgets from that link's own registers, and the ``bm`` registers are
+clocked 17.7 ps after the mean of every register, which the flow counts
+from. The comparison of run record ``vt_guard_01`` took only sign-off's worst
+endpoints and saw 14.5 ps of this on the ``bm_data`` inputs. A first swap at
+the top with no port margin then left ``bm_ready`` at +19.2 ps in the flow
+and +3.4 ps in flat timing, 15.8 ps apart, and flat timing's worst setup
+below release 1.3's +5.0 ps by more than 1 ps. With 22 ps in the flow, a
+``bm`` path keeps 4.3 ps or more in flat timing.
 
 A smaller setup guard at the tile alone is not taken. Sign-off reads the
 tile's worst setup at +14.7 ps, and the swap may lower that by at most 1 ps.
