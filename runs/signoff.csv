@@ -14,6 +14,21 @@ dpc_tile,setup_slack_ns,0.014711
 dpc_tile,synth_cells,27982
 dpc_tile,timed_endpoints,17768
 dpc_tile,wire_length_um,169450
+dpc_tile_vt,bench_band_cycles,1536
+dpc_tile_vt,bench_steady_end_ns,3592.88
+dpc_tile_vt,bench_steady_start_ns,2548.4
+dpc_tile_vt,cell_area_um2,4805.28
+dpc_tile_vt,core_area_um2,6268.42
+dpc_tile_vt,die_area_um2,6619.98
+dpc_tile_vt,excepted_endpoints,0
+dpc_tile_vt,exceptions,4
+dpc_tile_vt,hold_slack_ns,0.007696
+dpc_tile_vt,period_ns,0.68
+dpc_tile_vt,power_mw,13.5969
+dpc_tile_vt,setup_slack_ns,0.014891
+dpc_tile_vt,synth_cells,27982
+dpc_tile_vt,timed_endpoints,17768
+dpc_tile_vt,wire_length_um,169450
 dpc_top,bench_band_cycles,1536
 dpc_top,bench_idle_end_ns,3586.31
 dpc_top,bench_idle_start_ns,1586.31
@@ -50,3 +65,21 @@ dpc_top_eco1,setup_slack_ns,0.0088
 dpc_top_eco1,synth_cells,28171
 dpc_top_eco1,timed_endpoints,79345
 dpc_top_eco1,wire_length_um,661414
+dpc_top_vt,bench_band_cycles,1536
+dpc_top_vt,bench_idle_end_ns,3586.31
+dpc_top_vt,bench_idle_start_ns,1586.31
+dpc_top_vt,bench_steady_end_ns,3592.88
+dpc_top_vt,bench_steady_start_ns,2548.4
+dpc_top_vt,cell_area_um2,7643.71
+dpc_top_vt,core_area_um2,55368.4
+dpc_top_vt,die_area_um2,150970
+dpc_top_vt,excepted_endpoints,232
+dpc_top_vt,exceptions,14
+dpc_top_vt,hold_slack_ns,0.006041
+dpc_top_vt,max_delays_ns,10.68
+dpc_top_vt,period_ns,0.68
+dpc_top_vt,power_mw,445.4
+dpc_top_vt,setup_slack_ns,0.008698
+dpc_top_vt,synth_cells,28171
+dpc_top_vt,timed_endpoints,79345
+dpc_top_vt,wire_length_um,661414
