@@ -46,6 +46,10 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `eco1_01`_ (split)     final         +5.4      0            +8.4    0          0      94,113
 `signoff_eco1_01`_     sign-off      +8.8      0            +6.0    n/a        0      94,113
 `release_04`_ (ECO)    sign-off      +8.8      0            +6.0    n/a        0      94,113
+`vt_01`_ (tile)        final         +9.7      0            +7.9    n/a        0      4,805
+`vt_01`_ (top)         final         +5.1      0            +9.2    n/a        0      94,113
+`signoff_vt_01`_ tile  sign-off      +14.9     0            +7.7    n/a        0      4,805
+`signoff_vt_01`_ top   sign-off      +8.7      0            +6.0    n/a        0      94,113
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -78,13 +82,17 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _signoff_top_02: signoff_top_02.rst
 .. _eco1_01: eco1_01.rst
 .. _signoff_eco1_01: signoff_top_eco1_01.rst
+.. _vt_01: vt_01.rst
+.. _signoff_vt_01: signoff_vt_01.rst
 
 Other records: `synth_lanes`_ (lane count from the first synthesis),
 `slices_01`_ (the tile's slice plan with its update pipeline), `ir_top_01`_
 (the top's power grid, derived and tried), `bench_02`_ (named runs and
 mutants of the bench), `release_01`_, `release_02`_, `release_03`_ and `release_04`_ (the release runs,
 ``make signoff`` from a clean checkout) and `bench_03`_ (the completion outcome check, the
-top's surviving mutants traced to the ports, scan shift after idle).
+top's surviving mutants traced to the ports, scan shift after idle) and
+`vt_guard_01`_ (the guard band of the threshold swap, the flow's timer against
+sign-off and flat timing).
 
 .. _synth_lanes: synth_lanes.rst
 .. _slices_01: slices_01.rst
@@ -95,3 +103,4 @@ top's surviving mutants traced to the ports, scan shift after idle).
 .. _release_02: release_02.rst
 .. _release_03: release_03.rst
 .. _release_04: release_04.rst
+.. _vt_guard_01: vt_guard_01.rst
