@@ -921,10 +921,51 @@ sets these defaults and must be read before ``scripts/handoff.mk``, or
 Results
 ~~~~~~~
 
-The targets have not yet run on the swapped layouts. With release 1.3's
-layouts as the stand-in (``VT_CHECK_TILE_LAYOUT=build/dpc_tile/layout``,
-``VT_CHECK_TOP_LAYOUT=build/dpc_top_eco1/layout``,
-``VT_CHECK_TILE_VIEWS=build/dpc_tile/views``) every target passed with the
-figures of the ECO's table above, and the slice check found all 3,144 slice
-flops of the final tile database at their slots. ``equiv-booth`` was not run
-again.
+The targets ran on release 1.4's layouts at commit 306b8e6 (run record
+``vt_01``), and every one passed:
+
+==========================  ======  ===================================================
+Check                       Result  Figure
+==========================  ======  ===================================================
+Floorplan, tile and top     pass    frozen outlines, 68% and 62%, chains as release 1.3
+Slices                      pass    every slice flop within one row of its plan
+Scan shift                  pass    16 tile chains of 274; 196 top chains of 274 to
+                                    2,690 flops, after reset, idle and a swath
+Four-state reset, RTL       pass    control outputs known over 2,941 core cycles
+Four-state reset, gates     pass    the same on the swapped netlists
+SLVT share                  pass    tile 6.1%, top 0.4% (limit 25%)
+Idle power                  pass    2.262 of 279.150 mW, 0.8% (limit 15%)
+Flat timing                 pass    func SS setup +5.1 ps, hold +25.8 ps; FF hold
+                                    +7.9 ps; shift and capture SS setup +305.8 ps
+Clock across hierarchy      pass    insertion 589.8 ps; bank lead 72.6 to 93.2 ps
+                                    at SS; port registers within 21.3 and 6.2 ps
+Equivalence                 pass    swapped tile against the RTL, swapped top
+                                    against the patched RTL, func and capture
+Booth proof                 pass    as before
+Hand-off views              pass    every view read back; model port slack +2.3 ps
+                                    setup at SS, +38.7 ps hold at FF
+Leakage                     FAIL    32.9% below release 1.3 at SS, limit 40%
+==========================  ======  ===================================================
+
+Standard-cell leakage
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-leakage`` measures the standard-cell leakage of release 1.4's
+routed netlists against release 1.3's, in the same run. Each level's netlist
+is linked from the kit's Liberty of every flavor at one corner, with the
+functional SDC for its clocks and case analysis. At the top the tile is an
+empty box and the banks' Liberty is read but left out, so neither is
+counted. Each cell's leakage is the timer's own per-instance figure, the
+Liberty leakage weighted by state probabilities from default activity, and
+the sum must match the timer's total. Fill, tap and decap cells have no
+Liberty view and are counted apart. The block is the tile times its twelve
+instances plus the top's own cells. The check fails when the cut at SS is
+below ``LEAKAGE_MIN_CUT_PCT`` (40), and also on a missing netlist or
+library, a cell with no Liberty view, a level with no cells or a figure it
+can't read. It was seen to fail on each such input: release 1.3's netlists
+as the new ones (0.0% cut), a limit of 99%, a netlist path that does not
+exist, a netlist with one master renamed, a tile of only fill, tap and
+decap cells, no libraries, and a limit that is not a number.
+
+``scripts/drc_windows.py`` counts the windows that each sign-off DRC draw
+covered and their union. It stops on a folder with no window.

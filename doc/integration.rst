@@ -6,6 +6,19 @@ These notes are for the chip that places ``dpc_top``, one hardened block of
 ports, registers and beat formats are in the interface description, the
 timing budgets and the floorplan in the specification.
 
+From release 1.4 the block is ECO 1's top with its cells and the tiles'
+cells moved to higher threshold flavors where timing allows (run record
+``vt_01``). Ports, pins, placement, wires and clock tree are release 1.3's,
+and so are the tile's LEF and the figures below unless a line says
+otherwise. The tile's Liberty views are written anew from the swapped tile.
+The hand-off model of release 1.4 (``make handoff``) reads less setup on the
+top's output ports than release 1.3's, because the swap spent their slack
+down to its bounds: at SS the worst is ``dose_valid`` at +2.3 ps (release
+1.3: +37.2 ps at ``dose_data[45]``), and the block's own reading of the view
+session gives it -0.5 ps. Sign-off reads ``dose_valid`` at +42.5 ps (+105.2
+ps in release 1.3), so the view session counts these paths about 43 ps
+short, in release 1.3 as well.
+
 From release 1.3 the block is the top of ECO 1 (run record ``eco1_01``),
 which adds the DOSE_MAX register and keeps every port and pin of release
 1.2, and every placed cell but the 302 gates that it removed. Figures named "hand-off run" come from ``make handoff`` on

@@ -1,13 +1,15 @@
 Release notes
 =============
 
-Whipcord-DPC has had four releases of one design, the engine tile
+Whipcord-DPC has had five releases of one design, the engine tile
 ``dpc_tile`` and the top ``dpc_top`` with its 24 plane banks. Each release
 has a tag and a release run.
 
 =======  ======  ================  ===============================================
 Release  Tag     Release run       Content
 =======  ======  ================  ===============================================
+1.4      v1.4    ``release_05``    release 1.3 with leakage recovered by threshold
+                                   swaps on its routed tile and top
 1.3      v1.3    ``release_04``    release 1.2 with ECO 1, a programmable dose
                                    ceiling, on its routed top
 1.2      v1.2    ``release_03``    the tile and top of release 1.3 without the ECO
@@ -30,6 +32,45 @@ top    474.660 x 318.060    150,970.4
 
 The floorplan stage keeps these outlines, and the floorplan check compares
 each die with them.
+
+Release 1.4
+-----------
+
+Release 1.4 takes leakage out of release 1.3 without changing its layout.
+A scripted stage on each level's routed database moves cells to a higher
+threshold flavor of the same footprint (SLVT to LVT to RVT) where every
+path through them keeps its guard band in every mode at SS and FF
+(specification, Leakage recovery). The clock network and the cells on the
+paths from ``dose_ready`` keep their masters. No cell moves, none is added
+or removed and no wire changes. The GDS of both levels is streamed anew, and
+the tile's Liberty views are written anew from the swapped tile while its
+LEF stays release 1.3's. The function is ECO 1's.
+
+- At the tile 6,945 cells changed flavor and at the top 6,012. SLVT fell
+  from 18.0% to 6.1% of the tile's cells and from 1.4% to 0.4% of the
+  top's.
+- Standard-cell leakage at SS, 0.63 V, 100 C, of the whole block (twelve
+  tiles and the top's own cells, the banks left out) fell from 4,557 to
+  3,056 uW, 32.9%. The target was 40%. At TT it fell 38.4%, and sign-off's
+  leakage at TT fell from 0.0728 to 0.0443 mW at the tile.
+- Sign-off gives SIGNOFF PASS at ``dpc_tile_vt`` and ``dpc_top_vt`` in the
+  recorded whole runs (run record ``signoff_vt_01``). Their ``[frozen]``
+  tables hold release 1.3's DEF with every routing and via layer, and their
+  goals allow no cell added, removed or moved, no net rerouted, no more
+  power and less leakage than release 1.3.
+- Setup and hold of ``func`` keep release 1.3's figures within 0.2 ps at
+  both levels, in sign-off and in flat timing. The top's shift and capture
+  setup fell from +448.7 to +392.6 ps, which the release's own rule of 1 ps
+  does not allow.
+- ECO 1's hold buffer in front of ``u_output.dose_data[22]`` comes from the
+  ECO's functional hold repair, which padded ends that already met hold
+  (run record ``vt_01``).
+- The top's port paths keep 7 ps more than the guard band, because flat
+  timing counts the ``bm`` link from its own registers, 17.7 ps after the
+  mean. The first layout of the top had no such margin and read
+  ``bm_ready`` at +3.4 ps in flat timing.
+- DRC ran on each level's default draw and on a draw of seed 11 (run
+  record ``vt_01``, DRC windows).
 
 Release 1.3
 -----------
@@ -172,7 +213,27 @@ Release 1.0 (run record ``release_01``) had the double spacing of release
 Known weaknesses
 ----------------
 
-These stand open in release 1.3.
+These stand open in release 1.4.
+
+- **Leakage target.** Standard-cell leakage at SS is 32.9% below release
+  1.3's, where the target is 40%. Of the tile's remaining 212 uW in SLVT and
+  LVT cells, 162 uW sits in cells with less than 25 ps of setup, and three
+  attempts at the tile gave 243.6 to 243.9 uW (run record ``vt_01``).
+- **Test-mode slack.** The top's worst setup in shift and capture fell by
+  56.1 ps to +392.6 ps in sign-off, on the path from ``core_rst_n`` to
+  ``dose_valid`` through a reset synchronizer's bypass. The swap bounds each
+  path by its guard band and not by its mode's worst slack.
+- **Output port margin in the hand-off model.** The swap spent the top's
+  output port paths down to its bounds. Sign-off reads ``dose_valid`` at
+  +42.5 ps (+105.2 ps in release 1.3), but the hand-off model gives the chip
+  +2.3 ps at SS on it (+37.2 ps worst in release 1.3), and the block's own
+  reading in the view session -0.5 ps, about 43 ps short of sign-off as in
+  release 1.3 (integration notes).
+- **Register hold bound.** The swap held a register back when any of its
+  pins had little hold slack, the output's too, whose paths a slower
+  register only lengthens. The SLVT registers with most to save were held
+  this way. A second pass that tried every held cell without the bound
+  kept 7 more cells in all.
 
 - **Top bench survivors.** At the top, two mutants of the whole draw survive
   besides the Booth term: the reset of a spine write register (mutant 0)
@@ -196,11 +257,11 @@ These stand open in release 1.3.
 - **Hold buffer on the dose port.** The ECO's hold repair put a 29 ps buffer
   in front of the port register ``u_output.dose_data[22]``. The top's worst
   func path, ``dose_ready`` to ``dose_data``, therefore reads +8.8 ps in
-  sign-off against +35.4 ps in release 1.2. Of the ECO's 234 hold buffers,
-  47 came from the round that times shift and capture in extra scenes of one
-  session, where port delays read wrong. Which round added this buffer was
-  not traced, so confining that round to the new scan hops may or may not
-  give the margin back. This was not tried (run record ``eco1_01``).
+  sign-off (+8.7 ps in release 1.4) against +35.4 ps in release 1.2. The
+  buffer came from the 13th pass of the ECO's functional hold repair, which
+  padded ends that already met hold, not from the round that times shift
+  and capture (run record ``vt_01``). Limiting that repair to failing ends
+  might give the margin back. It was not tried.
 - **ECO registers.** The ECO's compare flags and ceiling copies add 336
   registers to the spine and banks, where a cap at the output would have
   needed none. No register stage at the output had room for the compare and
