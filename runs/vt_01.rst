@@ -187,11 +187,17 @@ Draw                                Windows        Union with the above
 ==================================  =============  =====================
 tile, release 1.3, default          36 of 70       36
 tile, release 1.4, default          36 of 70       36 (the same windows)
+tile, release 1.4, seed 11          36 of 70       54 (77%)
 top, release 1.3, default           308 of 1,536   308
 top, release 1.3, seed 7            308 of 1,536   463
+top, release 1.4, default           308 of 1,536   463 (the same windows)
+top, release 1.4, seed 11           308 of 1,536   576 (38%)
 ==================================  =============  =====================
 
-Every draw passed.
+Every draw passed, the seed 11 draws in ``release_05``. The seed 11 draw
+added 18 windows at the tile and 113 at the top to those that release 1.3
+had checked. At the tile release 1.4's two draws covered 54 of 70 windows;
+at the top the union of release 1.4's own two draws was not counted.
 
 Not checked
 -----------

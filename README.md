@@ -18,7 +18,9 @@ Release 1.4 is release 1.3 (the tile and ECO 1's top) with every cell that
 timing allows moved to a higher threshold flavor of the same footprint, and
 nothing else changed. The figures come from the recorded sign-off runs
 [`signoff_vt_01`](runs/signoff_vt_01.rst) and the own checks of
-[`vt_01`](runs/vt_01.rst), on the layouts of commit 306b8e6. Top figures
+[`vt_01`](runs/vt_01.rst), on the layouts of commit 306b8e6, which the
+release run `release_05` rebuilt with the same DEF checksums and read
+again with the same figures. Top figures
 rest on the tile's views and the typical-only bank view, so they are
 estimates ([Integration notes](doc/integration.rst), Estimates).
 
@@ -26,7 +28,7 @@ estimates ([Integration notes](doc/integration.rst), Estimates).
 |---|---|---|---|
 | Band time (`bench_band_cycles`) | at most 1,536 cycles | 1,536 | sign-off `bench`, `goals` |
 | Every dose against the reference model, ceiling included | all runs | 16 of 16 items of the top's `bench` check | sign-off `bench` |
-| Mutants caught, tile / top | 85%, control 70% | 29 of 30, 20 of 20 / 27 of 30, 16 of 20 | sign-off `mutants` |
+| Mutants caught, tile / top | 85%, control 70% | 26 of 30, 19 of 20 / 27 of 30, 16 of 20 under the release bars | sign-off `mutants`, `release_05` |
 | Coverage, lines and branches | 90% | tile 100% and 98.4%; top 99.4% and 98.8% | sign-off `coverage` |
 | core_clk setup, tile / top, routed, SS | 0 ps, and within 1 ps of release 1.3 | +14.9 ps / +8.7 ps (1.3: +14.7 / +8.8) | sign-off `slack` |
 | Hold, tile / top, worst mode and corner | 0 ps, and within 1 ps of release 1.3 | +7.7 ps / +6.0 ps (1.3: the same) | sign-off `slack` |
@@ -43,7 +45,7 @@ estimates ([Integration notes](doc/integration.rst), Estimates).
 | Static IR drop, top, VDD / VSS | 1.6% | 0.87% / 0.95% at the bump pads | sign-off `ir` |
 | Idle power against full load | at most 15% | 0.8% (2.26 of 279.15 mW, routed netlists) | `make vt-check-idle-power` |
 | Die area, tile / top | 6,620.0 / 150,970.4 um2 | 6,620.0 / 150,970.4 um2 | sign-off `goals` |
-| Router violations, DRC | 0 | 0 and 0 at each level on the default draw | sign-off `routing`, `drc` |
+| Router violations, DRC | 0 | 0 and 0 at each level, on the default draw and `--seed 11` (54 of 70 tile windows, 38% of the top's with release 1.3's draws) | sign-off `routing`, `drc`, `release_05` |
 | LVS (metal traced to cell pins), equivalence | clean, proved | pass at each level; swapped tile against the RTL, swapped top against the patched RTL | sign-off `lvs`, `equiv`; `make vt-equiv` |
 | Crossings | every one synchronized or listed | all pass | sign-off `crossings` |
 | Scan shift through every chain | exact | 16 tile chains, 4 + 192 top chains, also after idle and after a swath | `make vt-check-scan` |
@@ -54,17 +56,19 @@ estimates ([Integration notes](doc/integration.rst), Estimates).
 
 ## Status
 
-Release 1.4 is signed off by whole recorded runs of both levels
-([`signoff_vt_01`](runs/signoff_vt_01.rst)), and every own check passes on
-its layouts. Its release run, `make signoff` with `--release` from a clean
-clone, is `release_05`. The [release notes](doc/releases.rst) describe each
+Release 1.4 is signed off: its release run [`release_05`](runs/release_05.rst)
+(`make signoff` on a clean clone of commit 68e71ed, 119 minutes) gives
+SIGNOFF PASS with `--release` at `dpc_tile_vt` and `dpc_top_vt`, both extra
+DRC draws pass and all 12 own checks pass, 16 of 16. The same checkout
+rebuilds releases 1.2 and 1.3 with their DEF checksums. Two targets of the
+release are missed and listed below. The [release notes](doc/releases.rst) describe each
 release and explain every open item below.
 
 Closed:
 - Full-size RTL, its self-checking testbench, both levels routed to GDS at 680 ps inside the frozen outlines, and ECO 1 on the routed top ([Runs](runs/runs.rst)).
 - The threshold swap at both levels as a scripted stage on the routed databases, every wire kept ([`vt_01`](runs/vt_01.rst); specification, Leakage recovery).
 - The tile's Liberty views written anew from the swapped tile, its LEF unchanged (`make vt-tile-lef`).
-- SIGNOFF PASS at `dpc_tile_vt` and `dpc_top_vt`, and all own checks on release 1.4's layouts ([Own checks](doc/checks.rst)).
+- SIGNOFF PASS with `--release` at `dpc_tile_vt` and `dpc_top_vt`, and all own checks on release 1.4's layouts ([`release_05`](runs/release_05.rst), [Own checks](doc/checks.rst)).
 - Specification, interface description, design review and integration notes ([`doc/`](doc/)).
 
 Open:
