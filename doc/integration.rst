@@ -12,8 +12,8 @@ cells moved to higher threshold flavors where timing allows (run record
 and so are the tile's LEF and the figures below unless a line says
 otherwise. The tile's Liberty views are written anew from the swapped tile.
 The hand-off model of release 1.4 (``make handoff``) reads less setup on the
-top's output ports than release 1.3's, because the swap spent their slack
-down to its bounds: at SS the worst is ``dose_valid`` at +2.3 ps (release
+top's output ports than release 1.3's, because the swap spent much of
+their slack: at SS the worst is ``dose_valid`` at +2.3 ps (release
 1.3: +37.2 ps at ``dose_data[45]``), and the block's own reading of the view
 session gives it -0.5 ps. Sign-off reads ``dose_valid`` at +42.5 ps (+105.2
 ps in release 1.3), so the view session counts these paths about 43 ps

@@ -54,7 +54,9 @@ LEF stays release 1.3's. The function is ECO 1's.
   3,056 uW, 32.9%. The target was 40%. At TT it fell 38.4%, and sign-off's
   leakage at TT fell from 0.0728 to 0.0443 mW at the tile.
 - Sign-off gives SIGNOFF PASS at ``dpc_tile_vt`` and ``dpc_top_vt`` in the
-  recorded whole runs (run record ``signoff_vt_01``). Their ``[frozen]``
+  recorded whole runs (run record ``signoff_vt_01``), and again with
+  ``--release`` in the release run ``release_05``, on a clean clone that
+  also rebuilt releases 1.2 and 1.3 with their DEF checksums. Their ``[frozen]``
   tables hold release 1.3's DEF with every routing and via layer, and their
   goals allow no cell added, removed or moved, no net rerouted, no more
   power and less leakage than release 1.3.
@@ -223,8 +225,8 @@ These stand open in release 1.4.
   56.1 ps to +392.6 ps in sign-off, on the path from ``core_rst_n`` to
   ``dose_valid`` through a reset synchronizer's bypass. The swap bounds each
   path by its guard band and not by its mode's worst slack.
-- **Output port margin in the hand-off model.** The swap spent the top's
-  output port paths down to its bounds. Sign-off reads ``dose_valid`` at
+- **Output port margin in the hand-off model.** The swap spent much of the
+  slack of the top's output port paths. Sign-off reads ``dose_valid`` at
   +42.5 ps (+105.2 ps in release 1.3), but the hand-off model gives the chip
   +2.3 ps at SS on it (+37.2 ps worst in release 1.3), and the block's own
   reading in the view session -0.5 ps, about 43 ps short of sign-off as in

@@ -18,9 +18,9 @@ Release 1.4 is release 1.3 (the tile and ECO 1's top) with every cell that
 timing allows moved to a higher threshold flavor of the same footprint, and
 nothing else changed. The figures come from the recorded sign-off runs
 [`signoff_vt_01`](runs/signoff_vt_01.rst) and the own checks of
-[`vt_01`](runs/vt_01.rst), on the layouts of commit 306b8e6, which the
-release run `release_05` rebuilt with the same DEF checksums and read
-again with the same figures. Top figures
+[`vt_01`](runs/vt_01.rst), on the layouts of commit 306b8e6. The release run `release_05` rebuilt
+them with the same DEF checksums, and its sign-off figures lie within the
+2% of the record check of these. Top figures
 rest on the tile's views and the typical-only bank view, so they are
 estimates ([Integration notes](doc/integration.rst), Estimates).
 
