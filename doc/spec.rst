@@ -860,8 +860,11 @@ picosecond that it adds to the cell's slowest arc. The added delay is
 estimated from the largest ratio of the flavors' characteristic delays, 1.23
 from SLVT to LVT and 1.38 from LVT to RVT. A cell joins a batch only if its
 setup slack, less that estimate, stays above its guard. A register also
-needs its hold slack above the hold guard, because its hold time changes
-with its flavor. Batches hold 500 cells at the tile and 1,000 at the top.
+needs the hold slack of its data, scan and enable pins above the hold guard,
+because its hold time changes with its flavor; its output's hold slack is
+that of the paths that it launches, which a slower register only lengthens
+(release 1.4 read every pin, the output's too). Batches hold 500 cells at the
+tile and 1,000 at the top.
 
 Each batch is timed in every mode at SS and FF on the released parasitics.
 Where a path falls short of its bound, the batch's swaps on it are undone,
@@ -882,9 +885,52 @@ or from the last register to a port
 Top paths from or to a port, and the       22 ps                 14 ps
 cells between a port and its registers
 Endpoint under its bound before the swap   loses at most 0.1 ps  loses at most 0.1 ps
+Mode and corner whose worst lies above     see Floors            see Floors
+the guard (from release 1.4.1)
 =========================================  ====================  ====================
 
-The results of the swap are in run record ``vt_01``.
+The results of the swap are in run records ``vt_01`` (release 1.4) and
+``vt_02`` (release 1.4.1).
+
+Floors by mode and corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No mode and corner may lose more than 1 ps of its worst slack. Where the
+worst lies below the guard, the guard rows above hold it. Where it lies
+above, as in the test modes and in setup at FF, the guard does not, and
+release 1.4 lost 56.1 ps of the top's worst setup in shift and capture at SS
+there. From release 1.4.1 the stage reads each mode and corner's worst slack
+before the swaps, and sets a window above it: endpoints within the window
+keep their slack (less 0.1 ps), and no other endpoint may fall into the
+window.
+
+The flow's timer and sign-off disagree on which endpoint lies near the
+worst, so the window is as wide as that disagreement. For each mode, corner
+and check, the window is the largest difference of the flow's timer less
+sign-off on any endpoint, less the same difference on the worst endpoints
+(flow's worst less sign-off's worst), less the 1 ps that the worst may lose,
+rounded up. An endpoint outside the window that falls to its edge then still
+reads at least 1 ps less than release 1.3's worst in sign-off. The figures
+come from the endpoint tables of run record ``vt_guard_01``:
+
+======  ===============  ================  ================  ================  ================
+Level   Mode             Setup at SS       Setup at FF       Hold at SS        Hold at FF
+======  ===============  ================  ================  ================  ================
+tile    func             8 ps              6 ps              4 ps              3 ps
+tile    shift            18 ps             16 ps             4 ps              3 ps
+top     func             7 ps              5 ps              10 ps             7 ps
+top     shift, capture   77 ps             43 ps             12 ps             4 ps
+======  ===============  ================  ================  ================  ================
+
+The top's test-mode windows are wide because sign-off and the flow count
+the port delays from different reference registers: sign-off reads the
+worst shift path, ``core_rst_n`` to ``dose_valid``, 74.7 ps higher than the
+flow. The stage's own session holds every mode, and its test-mode scenes
+read the port paths higher again (a worst setup of 606.7 ps in shift at SS,
+where a session of shift alone reads 374.0 ps), so the route check's
+sessions of one mode each measure the result. The TT corner is not timed in
+the stage; sign-off's TT figures are compared with release 1.3's in the run
+record.
 
 Guard band
 ~~~~~~~~~~

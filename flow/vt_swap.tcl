@@ -46,9 +46,10 @@ proc input_nets {inst} {
   return $nets
 }
 
-# Cells reached forward from the nets through logic, and the registers and
-# clock gates where the walk stops.
-proc fanout_cells {nets} {
+# Cells reached from the nets through logic, forward to the registers and
+# clock gates where the walk stops, or backward to the registers that launch
+# the nets.
+proc walk_cells {nets direction} {
   set cells [dict create]
   set seen [dict create]
   while {[llength $nets]} {
@@ -56,36 +57,13 @@ proc fanout_cells {nets} {
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master isBlock] || [dict exists $cells [$inst getName]]} continue
       dict set cells [$inst getName] $inst
       if {![$master isSequential]} {
-        lappend nets {*}[output_nets $inst]
-      }
-    }
-  }
-  return $cells
-}
-
-# Cells reached backward from the nets through logic, down to the registers
-# that launch them.
-proc fanin_cells {nets} {
-  set cells [dict create]
-  set seen [dict create]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [dict exists $cells [$inst getName]]} continue
-      dict set cells [$inst getName] $inst
-      if {![$master isSequential]} {
-        lappend nets {*}[input_nets $inst]
+        lappend nets {*}[expr {$direction eq "forward" ? [output_nets $inst] : [input_nets $inst]}]
       }
     }
   }
@@ -141,15 +119,15 @@ while {[llength $clock_nets]} {
 # registers keeps its master, and so every load of their nets does too.
 set kept_cells [dict create]
 foreach {from_ports reason} $vt_kept_paths {
-  set kept_cells [dict merge $kept_cells [fanout_cells [port_nets $from_ports]]]
+  set kept_cells [dict merge $kept_cells [walk_cells [port_nets $from_ports] forward]]
 }
 
 # PORT PATHS
 # Cells between a port and its first or last register, the registers
 # included, keep the port margin above the guard band.
 set port_cells [dict merge \
-  [fanout_cells [port_nets $vt_port_inputs]] \
-  [fanin_cells [port_nets $vt_port_outputs]]]
+  [walk_cells [port_nets $vt_port_inputs] forward] \
+  [walk_cells [port_nets $vt_port_outputs] backward]]
 
 # FLAVORS
 # A swap goes one flavor up, to the master with the same name and footprint.
@@ -206,6 +184,21 @@ proc cell_slack {inst check} {
   set worst 1e30
   foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
     set slack [get_property $pin slack_$check]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A register's own hold check is at its data, scan and enable pins. The
+# output's hold slack is that of the paths the register launches, which a
+# slower register only lengthens, and the clock pin's is the tree's.
+proc register_hold_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+    set slack [get_property $pin slack_min]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
       set worst $slack
     }
@@ -294,6 +287,41 @@ foreach check {max min} {
 puts "endpoints under the guard band before the swaps: [dict size $start_slack]"
 set start_worst [list [worst_slack max] [worst_slack min]]
 
+# FLOORS BY MODE AND CORNER
+# No mode and corner may lose more than the tolerance of its worst slack.
+# Where that worst lies below the guard, the guard holds it. Where it lies
+# above, the endpoints within a window of it keep their own slack, and no
+# other endpoint falls into the window. The window of each mode, corner and
+# check is as wide as the flow's timer and sign-off disagree on which
+# endpoints lie near the worst (vt_floor_window); a scene not listed takes
+# the guard band.
+proc scene_paths_below {scene check limit} {
+  find_timing_paths -path_delay $check -scenes $scene -slack_max $limit -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint
+}
+
+set floors [dict create]
+set floor_slack [dict create]
+foreach scene [all_scenes] {
+  foreach check {max min} {
+    set guard [expr {$check eq "max" ? $vt_setup_guard : $vt_hold_guard}]
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst < $guard || $worst >= 1e29} continue
+    set window $guard
+    if {[dict exists $vt_floor_window "$scene $check"]} {
+      set window [dict get $vt_floor_window "$scene $check"]
+    }
+    set limit [expr {$worst + $window}]
+    dict set floors "$scene $check" [list $worst $limit]
+    foreach path [scene_paths_below $scene $check $limit] {
+      dict set floor_slack "$scene $check [endpoint_key $path]" [get_property $path slack]
+    }
+  }
+}
+
 # Paths now short of their bound, with the cells on them.
 proc failing_paths {} {
   set failing {}
@@ -304,6 +332,21 @@ proc failing_paths {} {
       set bound [path_guard $path $check]
       if {[dict exists $::start_slack $key] && [dict get $::start_slack $key] < $bound} {
         set bound [expr {[dict get $::start_slack $key] - $::vt_tolerance}]
+      }
+      if {$slack < $bound} {
+        lappend failing [list $path $check $slack $bound]
+      }
+    }
+  }
+  dict for {key floor} $::floors {
+    lassign $key scene check
+    lassign $floor worst limit
+    foreach path [scene_paths_below $scene $check $limit] {
+      set slack [get_property $path slack]
+      set bound $limit
+      set end "$key [endpoint_key $path]"
+      if {[dict exists $::floor_slack $end]} {
+        set bound [expr {[dict get $::floor_slack $end] - $::vt_tolerance}]
       }
       if {$slack < $bound} {
         lappend failing [list $path $check $slack $bound]
@@ -371,6 +414,10 @@ puts $report [format "standard-cell leakage at SS before the swaps %.4f mW" [cel
 puts $report [format "before the swaps: worst setup %.1f ps, worst hold %.1f ps, %d endpoints under the guard band" \
   {*}$start_worst [dict size $start_slack]]
 puts $report "clock network cells [dict size $clock_cells], kept cells [dict size $kept_cells], port path cells [dict size $port_cells]"
+dict for {key floor} $floors {
+  puts $report [format "floor %s: worst %.1f ps, %d endpoints under %.1f ps keep their slack" $key \
+    [lindex $floor 0] [llength [dict keys $floor_slack "$key *"]] [lindex $floor 1]]
+}
 
 foreach {step estimated} $vt_passes {
   set candidates {}
@@ -411,7 +458,7 @@ foreach {step estimated} $vt_passes {
       # leaves registers to the timing after the batch.
       set setup [cell_slack $inst max]
       set sequential [expr {$estimated && [[$inst getMaster] isSequential]}]
-      if {$setup - $added < $setup_guard || ($sequential && [cell_slack $inst min] < $hold_guard)} {
+      if {$setup - $added < $setup_guard || ($sequential && [register_hold_slack $inst] < $hold_guard)} {
         dict set held [$inst getName] [list $inst $saved $setup]
         continue
       }
