@@ -119,7 +119,7 @@ ci-side-lane: rtl-lint ci-signoff-tile ci-signoff-vt dpc_tile_early dpc_top_earl
 ci-signoff-tile:
 	signoff run signoff/dpc_tile.toml --only $(CI_CHECKS) -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_tile.ci
 
-# Release 1.4's configurations share their design description, RTL and
+# The swapped levels' configurations share their design description, RTL and
 # benches with dpc_tile and dpc_top_eco1, so bench, coverage and mutants would
 # only repeat those runs. Lock and design are their own: each configuration is
 # held to the locked limits of its level and read whole. In a clone without
@@ -146,7 +146,7 @@ VT_NETLISTS = dpc_tile=$(BUILD)/dpc_tile/layout/dpc_tile.v dpc_top=$(BUILD)/dpc_
 -include eco/eco.mk
 -include eco/checks.mk
 -include tools/eco_equiv.mk
-# Release 1.4: the threshold swap on the routed tile and top, and the own
+# Releases 1.4 and 1.4.1: the threshold swap on the routed tile and top, and the own
 # checks on its layouts.
 -include flow/vt.mk
 -include scripts/leakage.mk

@@ -921,11 +921,13 @@ sets these defaults and must be read before ``scripts/handoff.mk``, or
 Results
 ~~~~~~~
 
-The targets ran on release 1.4's layouts at commit 306b8e6 (run record
-``vt_01``), and every one passed:
+The targets ran on release 1.4.1's layouts at commit e1d18c9 (run record
+``vt_02``), and every one passed but the leakage check. Release 1.4's
+results (run record ``vt_01``, commit 306b8e6) differ where the column
+says so:
 
 ==========================  ======  ===================================================
-Check                       Result  Figure
+Check                       Result  Figure (release 1.4 in brackets where it differs)
 ==========================  ======  ===================================================
 Floorplan, tile and top     pass    frozen outlines, 68% and 62%, chains as release 1.3
 Slices                      pass    every slice flop within one row of its plan
@@ -934,23 +936,25 @@ Scan shift                  pass    16 tile chains of 274; 196 top chains of 274
 Four-state reset, RTL       pass    control outputs known over 2,941 core cycles
 Four-state reset, gates     pass    the same on the swapped netlists
 SLVT share                  pass    tile 6.1%, top 0.4% (limit 25%)
-Idle power                  pass    2.262 of 279.150 mW, 0.8% (limit 15%)
-Flat timing                 pass    func SS setup +5.1 ps, hold +25.8 ps; FF hold
-                                    +7.9 ps; shift and capture SS setup +305.8 ps
+Idle power                  pass    2.256 of 279.087 mW, 0.8% (2.262 of 279.150 mW)
+Flat timing                 pass    func SS setup +5.1 ps, hold +26.1 ps (+25.8); FF
+                                    setup +138.7 ps, hold +7.9 ps; shift and capture
+                                    SS setup +360.7 ps (+305.8), FF +667.4 ps
 Clock across hierarchy      pass    insertion 589.8 ps; bank lead 72.6 to 93.2 ps
                                     at SS; port registers within 21.3 and 6.2 ps
 Equivalence                 pass    swapped tile against the RTL, swapped top
                                     against the patched RTL, func and capture
 Booth proof                 pass    as before
-Hand-off views              pass    every view read back; model port slack +2.3 ps
-                                    setup at SS, +38.7 ps hold at FF
-Leakage                     FAIL    32.9% below release 1.3 at SS, limit 40%
+Hand-off views              pass    every view read back; model port slack +7.4 ps
+                                    setup at SS at ``bm_ready`` (+2.3 ps at
+                                    ``dose_valid``), +38.7 ps hold at FF
+Leakage                     FAIL    33.5% below release 1.3 at SS (32.9%), limit 40%
 ==========================  ======  ===================================================
 
 Standard-cell leakage
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make check-leakage`` measures the standard-cell leakage of release 1.4's
+``make check-leakage`` measures the standard-cell leakage of the swapped
 routed netlists against release 1.3's, in the same run. Each level's netlist
 is linked from the kit's Liberty of every flavor at one corner, with the
 functional SDC for its clocks and case analysis. At the top the tile is an

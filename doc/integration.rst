@@ -7,17 +7,17 @@ ports, registers and beat formats are in the interface description, the
 timing budgets and the floorplan in the specification.
 
 From release 1.4 the block is ECO 1's top with its cells and the tiles'
-cells moved to higher threshold flavors where timing allows (run record
-``vt_01``). Ports, pins, placement, wires and clock tree are release 1.3's,
-and so are the tile's LEF and the figures below unless a line says
-otherwise. The tile's Liberty views are written anew from the swapped tile.
-The hand-off model of release 1.4 (``make handoff``) reads less setup on the
-top's output ports than release 1.3's, because the swap spent much of
-their slack: at SS the worst is ``dose_valid`` at +2.3 ps (release
-1.3: +37.2 ps at ``dose_data[45]``), and the block's own reading of the view
-session gives it -0.5 ps. Sign-off reads ``dose_valid`` at +42.5 ps (+105.2
-ps in release 1.3), so the view session counts these paths about 43 ps
-short, in release 1.3 as well.
+cells moved to higher threshold flavors where timing allows (run records
+``vt_01`` and, for release 1.4.1, ``vt_02``). Ports, pins, placement, wires
+and clock tree are release 1.3's, and so are the tile's LEF and the figures
+below unless a line says otherwise. The tile's Liberty views are written
+anew from the swapped tile, one corner a session. The hand-off model of
+release 1.4.1 (``make handoff``) reads less setup on the top's output ports
+than release 1.3's, because the swap spent much of their slack: at SS the
+worst is ``bm_ready`` at +7.4 ps, and the block's own reading of the view
+session gives it +4.7 ps (release 1.3: +37.2 ps at ``dose_data[45]``;
+release 1.4: +2.3 ps at ``dose_valid``). At TT the worst is +105.5 ps and
+at FF +155.0 ps (release 1.3: +118.1 and +161.6 ps); hold is unchanged.
 
 From release 1.3 the block is the top of ECO 1 (run record ``eco1_01``),
 which adds the DOSE_MAX register and keeps every port and pin of release

@@ -1,4 +1,4 @@
-# RELEASE 1.4: THRESHOLD SWAP
+# RELEASES 1.4 AND 1.4.1: THRESHOLD SWAP
 # Cells of release 1.3's routed tile and top move to a higher threshold
 # flavor of the same footprint where timing allows. No cell moves and no wire
 # changes, so each level's stage reads the routed database and writes it
@@ -60,7 +60,7 @@ VT_TILE_VIEW_FILES := $(VT_TILE_VIEWS)/dpc_tile.lef $(VT_TILE_VIEWS)/dpc_tile_sl
 
 vt-tile-lef: $(VT_TILE_VIEWS)/dpc_tile.lef $(TILE_VIEWS)/dpc_tile.lef
 	cmp $(TILE_VIEWS)/dpc_tile.lef $(VT_TILE_VIEWS)/dpc_tile.lef
-	@echo "dpc_tile LEF of release 1.4 equals release 1.3's"
+	@echo "dpc_tile LEF of the swapped tile equals release 1.3's"
 
 # TOP
 # The ECO 1 top, timed with the swapped tile's views.
@@ -109,7 +109,7 @@ vt-route-check: $(VT_TILE_LAYOUT)/11_final.odb $(VT_TOP_LAYOUT)/11_final.odb
 	exit $$failed
 
 # PICTURE
-# The routed top of release 1.4 from its GDS, as the release's, with the top's
+# The routed top of release 1.4.1 from its GDS, as the release's, with the top's
 # own swapped cells as dots.
 doc/img/dpc_top_vt_layout.png: $(VT_TOP_LAYOUT)/dpc_top.gds $(VT_TOP_LAYOUT)/dpc_top.def $(FLOW_DIR)/layout_image.py
 	mkdir -p doc/img

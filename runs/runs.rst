@@ -51,6 +51,10 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `signoff_vt_01`_ tile  sign-off      +14.9     0            +7.7    n/a        0      4,805
 `signoff_vt_01`_ top   sign-off      +8.7      0            +6.0    n/a        0      94,113
 `release_05`_ (top)    sign-off      +8.7      0            +6.0    n/a        0      94,113
+`vt_02`_ (tile)        final         +9.7      0            +7.9    n/a        0      4,805
+`vt_02`_ (top)         final         +5.1      0            +9.3    n/a        0      94,113
+`signoff_vt_02`_ tile  sign-off      +14.9     0            +7.7    n/a        0      4,805
+`signoff_vt_02`_ top   sign-off      +8.7      0            +6.1    n/a        0      94,113
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -85,6 +89,8 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _signoff_eco1_01: signoff_top_eco1_01.rst
 .. _vt_01: vt_01.rst
 .. _signoff_vt_01: signoff_vt_01.rst
+.. _vt_02: vt_02.rst
+.. _signoff_vt_02: signoff_vt_02.rst
 
 Other records: `synth_lanes`_ (lane count from the first synthesis),
 `slices_01`_ (the tile's slice plan with its update pipeline), `ir_top_01`_

@@ -24,7 +24,7 @@ dpc_tile_vt,excepted_endpoints,0
 dpc_tile_vt,exceptions,4
 dpc_tile_vt,hold_slack_ns,0.007696
 dpc_tile_vt,period_ns,0.68
-dpc_tile_vt,power_mw,13.5969
+dpc_tile_vt,power_mw,13.5925
 dpc_tile_vt,setup_slack_ns,0.014891
 dpc_tile_vt,synth_cells,27982
 dpc_tile_vt,timed_endpoints,17768
@@ -75,10 +75,10 @@ dpc_top_vt,core_area_um2,55368.4
 dpc_top_vt,die_area_um2,150970
 dpc_top_vt,excepted_endpoints,232
 dpc_top_vt,exceptions,14
-dpc_top_vt,hold_slack_ns,0.006041
+dpc_top_vt,hold_slack_ns,0.006092
 dpc_top_vt,max_delays_ns,10.68
 dpc_top_vt,period_ns,0.68
-dpc_top_vt,power_mw,445.4
+dpc_top_vt,power_mw,445.343
 dpc_top_vt,setup_slack_ns,0.008698
 dpc_top_vt,synth_cells,28171
 dpc_top_vt,timed_endpoints,79345

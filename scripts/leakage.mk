@@ -1,5 +1,5 @@
 # STANDARD-CELL LEAKAGE
-# Release 1.4's threshold swap against release 1.3, both measured on their
+# The threshold swap (release 1.4.1) against release 1.3, both measured on their
 # routed netlists in the same run. The block is every tile instance of the top
 # plus the top's own cells, and the cut is judged at LEAKAGE_CORNER.
 LEAKAGE_BASE_TILE ?= $(BUILD)/dpc_tile/layout/dpc_tile.v

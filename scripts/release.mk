@@ -1,5 +1,5 @@
 # RELEASE SIGN-OFF
-# Release 1.4: release 1.2's levels to GDS, ECO 1 on its top and the threshold
+# Release 1.4.1: release 1.2's levels to GDS, ECO 1 on its top and the threshold
 # swap at both levels, then the whole sign-off run of the swapped tile and top
 # with the release bars, another draw of the DRC windows at each level, and
 # the project's own checks on both swapped layouts. A build step that fails
@@ -11,7 +11,7 @@ RELEASE_SUMMARY := $(RELEASE_DIR)/summary.txt
 RELEASE_LEVELS := dpc_tile_vt dpc_top_vt
 RELEASE_BUILD := synth gds views eco1-gds vt-gds vt-tile-views
 RELEASE_DRC_LEVELS := dpc_tile_vt dpc_top_vt
-RELEASE_DRC_SEED ?= 11
+RELEASE_DRC_SEED ?= 13
 RELEASE_CHECKS := vt-check-floorplan vt-check-slices vt-check-scan vt-check-xstate vt-check-xstate-gates \
   vt-check-vt vt-check-idle-power vt-flat-timing vt-check-clock-tree vt-equiv equiv-booth handoff
 SIGNOFF_JOBS ?= 8

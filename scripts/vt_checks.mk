@@ -1,4 +1,4 @@
-# RELEASE 1.4 OWN CHECKS
+# RELEASE 1.4.1 OWN CHECKS
 # The release's own checks, run again on the layouts of the threshold swap
 # with scratch folders of their own. The function is that of ECO 1, so the
 # RTL runs take the patched sources.
@@ -118,7 +118,7 @@ vt-check-clock-tree: $(VT_FLAT_INPUTS)
 	$(VT_CHECK_MAKE) check-clock-tree $(VT_FLAT)
 
 # HAND-OFF VIEWS
-# Release 1.4 is the product, so make handoff takes both levels from the swap.
+# Release 1.4.1 is the product, so make handoff takes both levels from the swap.
 # These defaults must be read before scripts/handoff.mk, whose own would
 # otherwise keep release 1.2's databases without a word.
 ifneq ($(filter scripts/handoff.mk,$(MAKEFILE_LIST)),)
