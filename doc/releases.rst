@@ -1,13 +1,16 @@
 Release notes
 =============
 
-Whipcord-DPC has had five releases of one design, the engine tile
+Whipcord-DPC has had six releases of one design, the engine tile
 ``dpc_tile`` and the top ``dpc_top`` with its 24 plane banks. Each release
 has a tag and a release run.
 
 =======  ======  ================  ===============================================
 Release  Tag     Release run       Content
 =======  ======  ================  ===============================================
+1.4.1    v1.4.1  ``release_06``    release 1.4's threshold swap again, with a floor
+                                   for each mode and corner, so that the top's
+                                   test modes keep release 1.3's worst setup
 1.4      v1.4    ``release_05``    release 1.3 with leakage recovered by threshold
                                    swaps on its routed tile and top
 1.3      v1.3    ``release_04``    release 1.2 with ECO 1, a programmable dose
@@ -32,6 +35,35 @@ top    474.660 x 318.060    150,970.4
 
 The floorplan stage keeps these outlines, and the floorplan check compares
 each die with them.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4's threshold swap on the same release 1.3
+databases, with the stage changed in two ways (specification, Leakage
+recovery; run record ``vt_02``):
+
+- Each mode and corner whose worst slack lies above the guard band gets a
+  floor: the endpoints within a window of that worst keep their slack, and
+  no other endpoint enters the window. The windows come from the endpoint
+  tables of the guard-band comparison. Release 1.4 bounded every path by
+  the guard band alone and lost 56.1 ps of the top's worst setup in shift
+  and capture; release 1.4.1 keeps release 1.3's +448.7 ps in sign-off and
+  +360.7 ps in flat timing.
+- A register's hold bound reads its data, scan and enable pins, not its
+  output.
+
+Every sign-off figure of slack, in every mode and corner at both levels,
+lies within 0.4 ps of release 1.3's (run record ``signoff_vt_02``). At the
+tile 6,911 cells changed flavor and at the top 6,070. Standard-cell leakage
+at SS of the whole block fell 33.5% from release 1.3's (4,557 to 3,030 uW),
+where the target is 40%. The release run ``release_06`` (``make signoff``
+on a clean clone of commit 2ad1095) gives SIGNOFF PASS with ``--release``
+at ``dpc_tile_vt`` and ``dpc_top_vt``, passes DRC on a draw of the unused
+seed 13 at both levels and all 12 own checks, and rebuilds releases 1.2 and
+1.3 with their DEF checksums. Release 1.4's layouts are rebuilt from its tag
+(``make signoff`` at v1.4); this checkout builds release 1.4.1 and
+releases 1.2 and 1.3.
 
 Release 1.4
 -----------
@@ -188,7 +220,9 @@ DRC coverage
 DRC at each top ran on 308 of its 1,536 windows in each of two draws (the
 default and ``--seed 7``). The two draws shared about half their windows, so
 each top was checked on about 470 windows, 31% of the die. At the tile DRC
-ran on 36 of 70 windows.
+ran on 36 of 70 windows. With the draws of releases 1.4 (seed 11) and 1.4.1
+(seed 13), the union is 61 of 70 tile windows and 647 of 1,536 top windows
+(42%), every draw passing (run record ``vt_02``).
 
 Release 1.2
 -----------
@@ -215,27 +249,31 @@ Release 1.0 (run record ``release_01``) had the double spacing of release
 Known weaknesses
 ----------------
 
-These stand open in release 1.4.
+These stand open in release 1.4.1.
 
-- **Leakage target.** Standard-cell leakage at SS is 32.9% below release
-  1.3's, where the target is 40%. Of the tile's remaining 212 uW in SLVT and
-  LVT cells, 162 uW sits in cells with less than 25 ps of setup, and three
-  attempts at the tile gave 243.6 to 243.9 uW (run record ``vt_01``).
-- **Test-mode slack.** The top's worst setup in shift and capture fell by
-  56.1 ps to +392.6 ps in sign-off, on the path from ``core_rst_n`` to
-  ``dose_valid`` through a reset synchronizer's bypass. The swap bounds each
-  path by its guard band and not by its mode's worst slack.
+- **Leakage target.** Standard-cell leakage at SS is 33.5% below release
+  1.3's, where the target is 40%. Four runs of the stage at the tile gave
+  241.9 to 243.9 uW. What is left sits on cells whose paths lie within a
+  swap's delay of the guard band, and on SLVT registers whose scan input
+  has too little hold to let them slow down (run records ``vt_01`` and
+  ``vt_02``). Moving other cells of the same paths to a faster flavor, to
+  pay for slower ones, was not tried; the stage only raises thresholds.
 - **Output port margin in the hand-off model.** The swap spent much of the
-  slack of the top's output port paths. Sign-off reads ``dose_valid`` at
-  +42.5 ps (+105.2 ps in release 1.3), but the hand-off model gives the chip
-  +2.3 ps at SS on it (+37.2 ps worst in release 1.3), and the block's own
-  reading in the view session -0.5 ps, about 43 ps short of sign-off as in
-  release 1.3 (integration notes).
-- **Register hold bound.** The swap held a register back when any of its
-  pins had little hold slack, the output's too, whose paths a slower
-  register only lengthens. The SLVT registers with most to save were held
-  this way. A second pass that tried every held cell without the bound
-  kept 7 more cells in all.
+  slack of the top's output port paths. The hand-off model gives the chip
+  +7.4 ps at SS on ``bm_ready`` (+37.2 ps worst in release 1.3, +2.3 ps at
+  ``dose_valid`` in release 1.4), and the block's own reading in the view
+  session +4.7 ps (integration notes). The top's port paths keep 22 ps in
+  the flow's timer, and the view session reads them lower, as it did in
+  release 1.3.
+- **Floor windows from one comparison.** The floors' windows come from the
+  guard-band comparison of release 1.3's layouts. The top's test-mode
+  windows (77 and 43 ps) rest on sign-off and the flow counting port
+  delays from different registers; a change of port reference or clock
+  tree needs the comparison again. The TT corner is not timed in the stage
+  (sign-off's TT figures held within 0.1 ps).
+- **Release 1.4 not rebuilt here.** The stage script of release 1.4.1
+  replaces release 1.4's, so this checkout no longer builds release 1.4's
+  layouts; its tag does.
 
 - **Top bench survivors.** At the top, two mutants of the whole draw survive
   besides the Booth term: the reset of a spine write register (mutant 0)
@@ -259,7 +297,7 @@ These stand open in release 1.4.
 - **Hold buffer on the dose port.** The ECO's hold repair put a 29 ps buffer
   in front of the port register ``u_output.dose_data[22]``. The top's worst
   func path, ``dose_ready`` to ``dose_data``, therefore reads +8.8 ps in
-  sign-off (+8.7 ps in release 1.4) against +35.4 ps in release 1.2. The
+  sign-off (+8.7 ps in releases 1.4 and 1.4.1) against +35.4 ps in release 1.2. The
   buffer came from the 13th pass of the ECO's functional hold repair, which
   padded ends that already met hold, not from the round that times shift
   and capture (run record ``vt_01``). Limiting that repair to failing ends

@@ -55,6 +55,7 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `vt_02`_ (top)         final         +5.1      0            +9.3    n/a        0      94,113
 `signoff_vt_02`_ tile  sign-off      +14.9     0            +7.7    n/a        0      4,805
 `signoff_vt_02`_ top   sign-off      +8.7      0            +6.1    n/a        0      94,113
+`release_06`_ (top)    sign-off      +8.7      0            +6.1    n/a        0      94,113
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -95,7 +96,7 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 Other records: `synth_lanes`_ (lane count from the first synthesis),
 `slices_01`_ (the tile's slice plan with its update pipeline), `ir_top_01`_
 (the top's power grid, derived and tried), `bench_02`_ (named runs and
-mutants of the bench), `release_01`_, `release_02`_, `release_03`_, `release_04`_ and `release_05`_ (the release runs,
+mutants of the bench), `release_01`_, `release_02`_, `release_03`_, `release_04`_, `release_05`_ and `release_06`_ (the release runs,
 ``make signoff`` from a clean checkout) and `bench_03`_ (the completion outcome check, the
 top's surviving mutants traced to the ports, scan shift after idle) and
 `vt_guard_01`_ (the guard band of the threshold swap, the flow's timer against
@@ -111,4 +112,5 @@ sign-off and flat timing).
 .. _release_03: release_03.rst
 .. _release_04: release_04.rst
 .. _release_05: release_05.rst
+.. _release_06: release_06.rst
 .. _vt_guard_01: vt_guard_01.rst

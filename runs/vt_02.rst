@@ -151,3 +151,28 @@ by the port path's hold bound. Release 1.4's record read the output pin's
 hold (+13.6 ps at ``near_q``) as the cause; it was the scan input's as
 well. A swap that leaves the scan input short of hold would need a hold
 buffer, and the stage adds no cells.
+
+DRC windows
+-----------
+
+DRC ran on each level's default draw in the recorded sign-off runs
+(``signoff_vt_02``) and on a draw of seed 13, never used before, in the
+release run ``release_06``. ``scripts/drc_windows.py`` placed each window
+on the die's grid (7 by 10 at the tile, 48 by 32 at the top):
+
+=======================================  =============  =====================
+Draw                                     Windows        Union with the above
+=======================================  =============  =====================
+tile, release 1.3, default               36 of 70       36
+tile, release 1.4, seed 11               36 of 70       54
+tile, release 1.4.1, default             36 of 70       54 (the same windows)
+tile, release 1.4.1, seed 13             36 of 70       61 (87%)
+top, release 1.3, default                308 of 1,536   308
+top, release 1.3, seed 7                 308 of 1,536   463
+top, release 1.4, seed 11                308 of 1,536   576
+top, release 1.4.1, default              308 of 1,536   576 (the same windows)
+top, release 1.4.1, seed 13              308 of 1,536   647 (42%)
+=======================================  =============  =====================
+
+Every draw passed. Release 1.4.1's own two draws covered 51 of 70 tile
+windows (73%) and 454 of 1,536 top windows (30%).
