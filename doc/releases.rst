@@ -61,9 +61,9 @@ where the target is 40%. The release run ``release_06`` (``make signoff``
 on a clean clone of commit 2ad1095) gives SIGNOFF PASS with ``--release``
 at ``dpc_tile_vt`` and ``dpc_top_vt``, passes DRC on a draw of the unused
 seed 13 at both levels and all 12 own checks, and rebuilds releases 1.2 and
-1.3 with their DEF checksums. Release 1.4's layouts are rebuilt from its tag
-(``make signoff`` at v1.4); this checkout builds release 1.4.1 and
-releases 1.2 and 1.3.
+1.3 with their DEF checksums. Release 1.4's layouts come from its own
+checkout (``make signoff`` there, as in ``release_05``); this checkout
+builds release 1.4.1 and releases 1.2 and 1.3.
 
 Release 1.4
 -----------
@@ -273,7 +273,7 @@ These stand open in release 1.4.1.
   (sign-off's TT figures held within 0.1 ps).
 - **Release 1.4 not rebuilt here.** The stage script of release 1.4.1
   replaces release 1.4's, so this checkout no longer builds release 1.4's
-  layouts; its tag does.
+  layouts; the checkout of its release commit built them in ``release_05``.
 
 - **Top bench survivors.** At the top, two mutants of the whole draw survive
   besides the Booth term: the reset of a spine write register (mutant 0)

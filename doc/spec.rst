@@ -909,9 +909,10 @@ worst, so the window is as wide as that disagreement. For each mode, corner
 and check, the window is the largest difference of the flow's timer less
 sign-off on any endpoint, less the same difference on the worst endpoints
 (flow's worst less sign-off's worst), less the 1 ps that the worst may lose,
-rounded up. An endpoint outside the window that falls to its edge then still
-reads at least 1 ps less than release 1.3's worst in sign-off. The figures
-come from the endpoint tables of run record ``vt_guard_01``:
+rounded up. An endpoint outside the window that falls to its edge then
+reads no more than 1 ps below release 1.3's worst in sign-off. The figures
+were computed from the merged endpoint tables of run record ``vt_guard_01``
+by a short script outside the repository:
 
 ======  ===============  ================  ================  ================  ================
 Level   Mode             Setup at SS       Setup at FF       Hold at SS        Hold at FF

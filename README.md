@@ -76,7 +76,7 @@ Open:
 - The ECO adds 336 registers to the spine and banks, repeats the release ECO's router check, and takes a fixed 178 ps tile clock share ([`eco1_01`](runs/eco1_01.rst)).
 - The hand-off model's port slack differs from the block's by up to 50 ps.
 - DRC ran on a draw of windows at each level, not on the whole die ([`vt_02`](runs/vt_02.rst)).
-- This checkout builds releases 1.2, 1.3 and 1.4.1; release 1.4's layouts build from its tag.
+- This checkout builds releases 1.2, 1.3 and 1.4.1; release 1.4's layouts come from its own checkout (tag v1.4).
 
 ## Building and testing
 
