@@ -2,7 +2,7 @@ Own checks
 ==========
 
 Sign-off does not measure some of the block's targets, and times the top
-against the tile's views only, so we cover these with scripts of our own.
+against the tile's views only, so the project's own scripts cover these.
 Each runs from the project root through make, writes its scratch files under
 ``build/``, prints its verdict and exits non-zero on a failure. A check that
 cannot run fails as well.
@@ -85,7 +85,7 @@ twice more with activity written from the start and from the end of the
 window. The window's activity is the difference of the two, so every run ends
 by itself and passes.
 
-We price the routed netlists of both levels at the typical corner (TT
+The check prices the routed netlists of both levels at the typical corner (TT
 libraries of all three flavours, the level's ``func`` constraints). The clocks
 are propagated through the trees that layout built, and each level reads its
 own extracted SPEF:
@@ -200,7 +200,7 @@ folder). The tile's report must list exactly 16 chains and the top's 4, and
 their lengths must add up to the number of scan flops in the level's
 netlist. At the top, tile chain ``16t + c`` takes the length of chain ``c``
 of the tile's report. The kit's scan flops have only an inverted output, so
-we expect a chain of odd length to return its pattern inverted.
+a chain of odd length is expected to return its pattern inverted.
 
 The harness in ``tests/scan/`` drives each chain from its own xorshift
 generator at the 5 ns shift period and records what comes out. It shifts for
@@ -262,7 +262,7 @@ Note the limits of the check:
 - Balance and the chains' end flops are held by the floorplan check on the
   placed database, not here.
 
-We fed the check these bad inputs, made by sed in ``build/scan/``:
+The check was fed these bad inputs, made by sed in ``build/scan/``:
 
 ====================================================  ====================================================
 Bad input                                             Result
@@ -324,7 +324,7 @@ tile 0's ``clk_en`` fall at 9,097.5 ns and the enable of strip 0's bank gates at
 Equivalence
 -----------
 
-We prove at each level that the last netlist of the layout flow does what the
+The proof shows at each level that the last netlist of the layout flow does what the
 RTL does. That netlist comes after scan swap, scan stitching, the clock tree,
 timing repair and fill, so the proof covers every change that layout makes to
 the logic. The tile is proved whole. At the top the twelve ``dpc_tile``
@@ -445,7 +445,7 @@ complement and all ones after it. All ones plus the carry-in at weight
 therefore the same for every coefficient and every value, and no test of the
 tile's ports can show the mutant. The digit registers do hold another value
 and a scan unload would show it, but the bench runs in the functional mode.
-We prove instead that the mutant gives the same products as the RTL.
+A proof shows instead that the mutant gives the same products as the RTL.
 
 The unit under proof is ``dpc_booth_multiply`` in ``tests/booth/``, which
 feeds the digits of ``dpc_tile_booth`` straight into one ``dpc_tile_product``.

@@ -274,7 +274,7 @@ finish.
 Model check
 ^^^^^^^^^^^
 
-We checked the scoreboard rules and the frame with two Murphi models before
+The scoreboard rules and the frame were checked with two Murphi models before
 the sequencer's RTL. A ring of ``R`` rows lets a swath finish only when
 ``R >= 2 * PASSES + 1``, because the refill of row ``f`` needs pass 1 to have
 read row ``f - R + 2 * PASSES``. Seven rows is therefore the smallest ring for
@@ -506,7 +506,7 @@ enable, and the reset synchronizers pass the reset port straight through.
 
 Scan capture (``scan_mode = 1``, ``scan_en = 0``) puts both domains on
 ``core_clk``. Paths between the APB registers and the core, which are
-asynchronous crossings in ``func``, are then single-clock paths. We time them
+asynchronous crossings in ``func``, are then single-clock paths. They are timed
 as a third analysis, ``capture``, at 5 ns at the slow and fast corners.
 
 Each tile has 16 scan chains and the top 4, balanced within 10% at each level.
@@ -542,7 +542,7 @@ Level             Outline (um)          Area (um2)    Core (um)
 
 - Tile: 27,982 cells with 4,384 flops take 4,255 um2 once every flop is
   counted at the size of its scan twin. At 68% that needs a core of 6,268 um2.
-  We keep a height of 1.4 times the spine edge, and a margin of 1.08 um (four
+  The core keeps a height of 1.4 times the spine edge, and a margin of 1.08 um (four
   rows) gives the outline. The 402 ports lie in three groups along the spine
   edge: bank A's words in the west 40%, control and scan in the middle 20%,
   and bank B's words in the east 40%.
@@ -631,7 +631,7 @@ Clock distribution
 
 ``core_clk`` enters at the south centre, runs to the spine centre and then
 along the spine to the twelve tile clock pins, the bank clocks and the top's
-registers. We budget 450 ps in the top and 200 ps in the tile against the
+registers. The budget is 450 ps in the top and 200 ps in the tile against the
 650 ps insertion limit. The tile's tree measures 185 ps at SS and the top's
 372 ps (run record ``route_top_06``), so the split follows the measured tile. The bank clock pins run 60 to 100 ps ahead of the
 registers at SS, because every bank input needs 50 ps of hold (55 ps
@@ -680,7 +680,7 @@ combinational path to ``bm_ready``, ``dose_valid`` and ``apb_pready``.
 Tile ports
 ~~~~~~~~~~
 
-The tile's budgets split each spine path between the top and the tile. We
+The tile's budgets split each spine path between the top and the tile. They
 assume that the top's registers and the tile's registers are balanced to
 the same mean arrival, and take 660 ps a cycle (680 ps less 20 ps of setup
 uncertainty). The input delay is the top's share before the tile pin, and the

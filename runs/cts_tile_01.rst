@@ -24,7 +24,7 @@ The tree adds about 16 ps more, because the 5% derate acts on the 100 ps of
 each branch below the common point. Sizing and buffering gained nothing, and
 the repair stopped on its own price of area for period.
 
-We tried three ways on the same tree, judged after the tree stage:
+Three ways were tried on the same tree, judged after the tree stage:
 
 =================================================  ========  ===========  ==========
 Repair after the tree                              WNS (ps)  TNS (ps)     SLVT share

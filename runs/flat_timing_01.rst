@@ -1,7 +1,7 @@
 Flat timing and the clock across the tiles
 ==========================================
 
-We timed the top and its twelve tiles as one design for the first time. The
+The top and its twelve tiles were timed as one design for the first time. The
 top's final netlist was read with the tile's final netlist, so every tile was
 timed from its own cells, and the tile's parasitics were read once for each
 instance into its place in the hierarchy. Each mode of the top (func, shift

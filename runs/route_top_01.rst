@@ -23,7 +23,7 @@ output afterwards.
         bbox = (184.6760, 105.7680) - (184.6930, 105.7920) on Layer M4
 
 Global routing had left 4 tracks of overflow on 2 gcell edges of M3, and the
-flow went on to detailed routing regardless. We let it, to see the detailed
+flow went on to detailed routing regardless. It was let run, to see the detailed
 router's markers, but the run counts as failed.
 
 The fix for the clock was a buffer of its own for each bank's two clock pins

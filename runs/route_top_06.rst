@@ -65,7 +65,7 @@ registers at SS (84 ps on average) and 38 to 62 ps at FF. One bank,
 9, whose clock pin is among the latest of the spine (370 ps against a mean
 of 354 ps), while the tap targets the mean of every top register.
 
-We tried a target from each bank's own registers instead, with a tile's
+A target from each bank's own registers was tried instead, with a tile's
 registers taken at its clock pin's arrival plus the tile's 178 ps. At the
 tree's estimate the leads then spread from 49 to 96 ps, and the flat check
 read 36 to 88 ps at SS (22 ps at FF), since a bank that needed an earlier tap

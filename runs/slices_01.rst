@@ -17,7 +17,7 @@ final DEF. The same flow without the change, also at four threads, rebuilt
 the layout of ``route_tile_02`` with every figure the same, so the table
 compares with that run directly.
 
-We dropped a first layout that stacked every slice register from the spine
+A first layout was dropped that stacked every slice register from the spine
 edge, with the line buffer behind the residue stage and each tier as tall
 as its tallest word. Placement read -38.4 ps on the cross-lane products
 (``g_lane[1].u_lane.vsum_q[5]`` to ``g_lane[3].u_lane.hprod_right2_q[20]``).

@@ -2,8 +2,8 @@ Guard band for the threshold swap
 =================================
 
 The threshold swap of release 1.4 judges slack with the flow's own timer,
-while the release must pass sign-off and flat timing. We compared the three
-endpoint by endpoint on release 1.3's layouts: the tile of ``route_tile_02``
+while the release must pass sign-off and flat timing. The three were
+compared endpoint by endpoint on release 1.3's layouts: the tile of ``route_tile_02``
 and the ECO 1 top of ``eco1_01``, whose netlists and DEFs match those of
 release run ``release_04`` byte for byte. Sign-off's figures are that run's
 timing tables (``timing/MODE/CORNER/sta.tsv``), setup and hold rows with the
@@ -186,7 +186,7 @@ every path of both levels.
 
 For hold the largest differences over sign-off are 13.6 ps at SS (APB
 inputs) and 8.3 ps at FF (scan inputs), both from the port reference, and
-over flat timing 12.0 ps at FF on the tile's output loops. We take 14 ps of
+over flat timing 12.0 ps at FF on the tile's output loops. The band takes 14 ps of
 hold at SS and FF on every path of both levels. The output load is the
 tile's own and adds to the rest, so at the tile the cells on a path to or
 from a port, the port registers included, keep 12 ps more of hold. No extra
