@@ -149,6 +149,7 @@ VT_NETLISTS = dpc_tile=$(BUILD)/dpc_tile/layout/dpc_tile.v dpc_top=$(BUILD)/dpc_
 # Releases 1.4 and 1.4.1: the threshold swap on the routed tile and top, and the own
 # checks on its layouts.
 -include flow/vt.mk
+-include scripts/guard.mk
 -include scripts/leakage.mk
 -include scripts/vt_checks.mk
 -include tools/vt_equiv.mk

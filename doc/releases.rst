@@ -269,7 +269,8 @@ These stand open in release 1.4.1.
   guard-band comparison of release 1.3's layouts. The top's test-mode
   windows (77 and 43 ps) rest on sign-off and the flow counting port
   delays from different registers; a change of port reference or clock
-  tree needs the comparison again. The TT corner is not timed in the stage
+  tree needs the comparison again (``make vt-guard`` makes it on release
+  1.3's layouts, ``vt_guard_02``). The TT corner is not timed in the stage
   (sign-off's TT figures held within 0.1 ps).
 - **Release 1.4 not rebuilt here.** The stage script of release 1.4.1
   replaces release 1.4's, so this checkout no longer builds release 1.4's

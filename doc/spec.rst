@@ -911,8 +911,9 @@ sign-off on any endpoint, less the same difference on the worst endpoints
 (flow's worst less sign-off's worst), less the 1 ps that the worst may lose,
 rounded up. An endpoint outside the window that falls to its edge then
 reads no more than 1 ps below release 1.3's worst in sign-off. The figures
-were computed from the merged endpoint tables of run record ``vt_guard_01``
-by a short script outside the repository:
+come from the merged endpoint tables of run record ``vt_guard_01``, which
+``make vt-guard`` writes with the windows into ``build/guard/guard.txt``
+(run record ``vt_guard_02``):
 
 ======  ===============  ================  ================  ================  ================
 Level   Mode             Setup at SS       Setup at FF       Hold at SS        Hold at FF

@@ -100,7 +100,8 @@ mutants of the bench), `release_01`_, `release_02`_, `release_03`_, `release_04`
 ``make signoff`` from a clean checkout) and `bench_03`_ (the completion outcome check, the
 top's surviving mutants traced to the ports, scan shift after idle) and
 `vt_guard_01`_ (the guard band of the threshold swap, the flow's timer against
-sign-off and flat timing).
+sign-off and flat timing) and `vt_guard_02`_ (the same tables and the swap's
+windows rebuilt by ``make vt-guard``).
 
 .. _synth_lanes: synth_lanes.rst
 .. _slices_01: slices_01.rst
@@ -114,3 +115,4 @@ sign-off and flat timing).
 .. _release_05: release_05.rst
 .. _release_06: release_06.rst
 .. _vt_guard_01: vt_guard_01.rst
+.. _vt_guard_02: vt_guard_02.rst

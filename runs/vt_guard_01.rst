@@ -29,8 +29,9 @@ tile, up to 21,077 at the top).
 
 Differences are in ps and positive where the flow reads more slack. The
 endpoint lists and the merged tables were made by short scripts outside the
-repository. In shortened form, with ``$REL`` the clean clone of
-``release_04``::
+repository; ``make vt-guard`` now makes them from committed files and gives
+the same figures (run record ``vt_guard_02``). In shortened form, with
+``$REL`` the clean clone of ``release_04``::
 
   make PLACE_CORES=4 --eval="guard-compare: ; env $(dpc_tile_ENV) \
       RESULTS_DIR=build/dpc_tile/layout SDC_FILE=constraints/dpc_tile.func.sdc \

@@ -112,7 +112,8 @@ Other targets: `make synth`, `place`, `route`, `gds`, `views`, `images`,
 `checks`, `equiv`, `flat-timing`, `model` (the Murphi models, which need the
 Debian package rumur), `eco1-layout`, `eco1-gds` and `eco1-checks` for
 ECO 1, and `vt-gds`, `vt-route-check`, `vt-checks`, `check-leakage` and
-`vt-image` for the threshold swap.
+`vt-image` for the threshold swap, and `vt-guard`, which rebuilds the
+swap's guard band tables and windows on release 1.3's layouts.
 
 ## Tools
 
