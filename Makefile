@@ -155,3 +155,4 @@ VT_NETLISTS = dpc_tile=$(BUILD)/dpc_tile/layout/dpc_tile.v dpc_top=$(BUILD)/dpc_
 -include tools/vt_equiv.mk
 -include scripts/handoff.mk
 -include scripts/release.mk
+-include scripts/drc_draws.mk
