@@ -222,7 +222,10 @@ default and ``--seed 7``). The two draws shared about half their windows, so
 each top was checked on about 470 windows, 31% of the die. At the tile DRC
 ran on 36 of 70 windows. With the draws of releases 1.4 (seed 11) and 1.4.1
 (seed 13), the union is 61 of 70 tile windows and 647 of 1,536 top windows
-(42%), every draw passing (run record ``vt_02``).
+(42%), every draw passing (run record ``vt_02``). Six more draws on release
+1.4.1's tile (``make drc-draws``) all pass and bring its own union to 69 of
+70 windows; its upper right window was never drawn (run record
+``drc_vt_01``). The top was not drawn again.
 
 Release 1.2
 -----------

@@ -100,8 +100,9 @@ mutants of the bench), `release_01`_, `release_02`_, `release_03`_, `release_04`
 ``make signoff`` from a clean checkout) and `bench_03`_ (the completion outcome check, the
 top's surviving mutants traced to the ports, scan shift after idle) and
 `vt_guard_01`_ (the guard band of the threshold swap, the flow's timer against
-sign-off and flat timing) and `vt_guard_02`_ (the same tables and the swap's
-windows rebuilt by ``make vt-guard``).
+sign-off and flat timing), `vt_guard_02`_ (the same tables and the swap's
+windows rebuilt by ``make vt-guard``) and `drc_vt_01`_ (more DRC draws on
+release 1.4.1's tile).
 
 .. _synth_lanes: synth_lanes.rst
 .. _slices_01: slices_01.rst
@@ -116,3 +117,4 @@ windows rebuilt by ``make vt-guard``).
 .. _release_06: release_06.rst
 .. _vt_guard_01: vt_guard_01.rst
 .. _vt_guard_02: vt_guard_02.rst
+.. _drc_vt_01: drc_vt_01.rst

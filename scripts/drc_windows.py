@@ -50,3 +50,8 @@ for draw in args.draws:
     print(f"{name:28s} {len(files):5d} windows, {len(cells):5d} grid places, union so far {len(union):5d} of {total}"
           f" ({100.0 * len(union) / total:.0f}%)")
 print(f"union {len(union)} of {total} windows ({100.0 * len(union) / total:.0f}%)")
+# Grid places no draw covered, as column and row counted from 1 at the die's
+# lower left corner.
+missing = [f"({column + 1}, {row + 1})" for row in range(args.rows) for column in range(args.columns)
+           if (column, row) not in union]
+print(f"not covered: {' '.join(missing) if missing else 'none'}")

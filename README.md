@@ -44,7 +44,7 @@ estimates ([Integration notes](doc/integration.rst), Estimates).
 | Static IR drop, top, VDD / VSS | 1.6% | 0.87% / 0.95% at the bump pads | sign-off `ir` |
 | Idle power against full load | at most 15% | 0.8% (2.26 of 279.09 mW, routed netlists) | `make vt-check-idle-power` |
 | Die area, tile / top | 6,620.0 / 150,970.4 um2 | 6,620.0 / 150,970.4 um2 | sign-off `goals` |
-| Router violations, DRC | 0 | 0 and 0 at each level, on the default draw and `--seed 13` (61 of 70 tile windows, 42% of the top's with the earlier releases' draws) | sign-off `routing`, `drc`, `release_06` |
+| Router violations, DRC | 0 | 0 and 0 at each level, on the default draw and `--seed 13`; six more tile draws pass, 69 of 70 tile windows in all ([`drc_vt_01`](runs/drc_vt_01.rst)); 454 of 1,536 top windows (30%) | sign-off `routing`, `drc`, `release_06` |
 | LVS (metal traced to cell pins), equivalence | clean, proved | pass at each level; swapped tile against the RTL, swapped top against the patched RTL | sign-off `lvs`, `equiv`; `make vt-equiv` |
 | Crossings | every one synchronized or listed | all pass | sign-off `crossings` |
 | Scan shift through every chain | exact | 16 tile chains, 4 + 192 top chains, also after idle and after a swath | `make vt-check-scan` |
@@ -75,7 +75,7 @@ Open:
 - One mutant was drawn in the ECO's logic, so the bench's reach there is not measured.
 - The ECO adds 336 registers to the spine and banks, repeats the release ECO's router check, and takes a fixed 178 ps tile clock share ([`eco1_01`](runs/eco1_01.rst)).
 - The hand-off model's port slack differs from the block's by up to 50 ps.
-- DRC ran on a draw of windows at each level, not on the whole die ([`vt_02`](runs/vt_02.rst)).
+- DRC read 69 of the tile's 70 windows and 454 of the top's 1,536 (30%; 42% with the earlier releases' draws on their layouts), not the whole die ([`drc_vt_01`](runs/drc_vt_01.rst), [`vt_02`](runs/vt_02.rst)).
 - This checkout builds releases 1.2, 1.3 and 1.4.1; release 1.4's layouts come from its own checkout (tag v1.4).
 
 ## Building and testing
@@ -112,8 +112,9 @@ Other targets: `make synth`, `place`, `route`, `gds`, `views`, `images`,
 `checks`, `equiv`, `flat-timing`, `model` (the Murphi models, which need the
 Debian package rumur), `eco1-layout`, `eco1-gds` and `eco1-checks` for
 ECO 1, and `vt-gds`, `vt-route-check`, `vt-checks`, `check-leakage` and
-`vt-image` for the threshold swap, and `vt-guard`, which rebuilds the
-swap's guard band tables and windows on release 1.3's layouts.
+`vt-image` for the threshold swap, `vt-guard`, which rebuilds the
+swap's guard band tables and windows on release 1.3's layouts, and
+`drc-draws`, which runs more DRC draws on release 1.4.1's layouts.
 
 ## Tools
 
