@@ -55,7 +55,7 @@ estimates ([Integration notes](doc/integration.rst), Estimates).
 
 ## Status
 
-Release 1.4.1 is signed off: its release run [`release_06`](runs/release_06.rst) (`make signoff` on a clean clone of commit 2ad1095, 128 minutes) gives SIGNOFF PASS with `--release` at `dpc_tile_vt` and `dpc_top_vt`, both extra DRC draws pass and all 12 own checks pass, 16 of 16. The same checkout rebuilds releases 1.2 and 1.3 with their DEF checksums. One target of the release, the leakage cut, is missed and listed below. The [release notes](doc/releases.rst) describe each
+Release 1.4.1 is signed off: its release run [`release_06`](runs/release_06.rst) (`make signoff` on a clean clone of commit 2ad1095, 128 minutes) gives SIGNOFF PASS with `--release` at `dpc_tile_vt` and `dpc_top_vt`, both extra DRC draws pass and all 12 own checks pass, 16 of 16. The same checkout rebuilds releases 1.2 and 1.3 with their DEF checksums. On a replaced machine, release run [`release_07`](runs/release_07.rst) (a clean clone of commit 862311d) gave the same DEF checksums, the same sign-off figures and 16 of 16 again. One target of the release, the leakage cut, is missed and listed below. The [release notes](doc/releases.rst) describe each
 release and explain every open item below.
 
 Closed:
@@ -90,8 +90,10 @@ run on each placed database, the own floorplan, scan, slice, reset, SLVT
 and idle-power checks, and the equivalence proofs of the last netlists, of
 ECO 1, of the swapped netlists and of the Booth mutant, in three lanes at a
 pinned 15 threads. `.ci/run` calls it on a clean clone with an empty `HOME`
-on this machine (15 cores). It passed in 33 minutes (2,000 s) on a clean
-clone of commit 2ad1095, run beside the release run at a lower priority.
+on this machine (15 cores). It passed in 70 minutes (4,181 s) on a clean
+clone of commit 1c186c5, run beside the release run `release_07` and eight
+DRC draws, which held most of the cores; on the earlier machine, beside a
+release run alone, it took 33 minutes (2,000 s on commit 2ad1095).
 
 `make signoff` rebuilds release 1.2's levels from a clean checkout to GDS,
 ECO 1 and the threshold swap at both levels, runs `signoff run --release`
