@@ -91,7 +91,7 @@ and idle-power checks, and the equivalence proofs of the last netlists, of
 ECO 1, of the swapped netlists and of the Booth mutant, in three lanes at a
 pinned 15 threads. `.ci/run` calls it on a clean clone with an empty `HOME`
 on this machine (15 cores). It passed in 70 minutes (4,181 s) on a clean
-clone of commit 1c186c5, run beside the release run `release_07` and eight
+clone of commit 1c186c5, run beside the release run `release_07` and two
 DRC draws, which held most of the cores; on the earlier machine, beside a
 release run alone, it took 33 minutes (2,000 s on commit 2ad1095).
 
