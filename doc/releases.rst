@@ -64,8 +64,9 @@ seed 13 at both levels and all 12 own checks, and rebuilds releases 1.2 and
 1.3 with their DEF checksums. On a replaced machine, release run
 ``release_07`` (a clean clone of commit 862311d, where only documents had
 changed) gave the same DEF checksums, sign-off figures and verdicts again.
-Release 1.4's layouts come from its own checkout (``make signoff`` there, as in ``release_05``); this checkout
-builds release 1.4.1 and releases 1.2 and 1.3.
+Release 1.4's layouts come from its own checkout (``make signoff`` there,
+as in ``release_05``); this checkout builds release 1.4.1 and releases 1.2
+and 1.3.
 
 Release 1.4
 -----------
