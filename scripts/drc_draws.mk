@@ -15,10 +15,13 @@ DRC_DRAW_JOBS ?= 4
 DRC_UNION_SEEDS ?= $(DRC_SEEDS)
 DRC_GRID_dpc_tile_vt := --columns 7 --rows 10
 DRC_GRID_dpc_top_vt := --columns 48 --rows 32
+# A draw reads its own level's GDS: the tile's needs no top.
+DRC_LAYOUT_dpc_tile_vt := vt-tile-gds
+DRC_LAYOUT_dpc_top_vt := vt-gds
 
 .PHONY: drc-draws
 
-drc-draws: vt-gds
+drc-draws: $(DRC_LAYOUT_$(DRC_DRAW_LEVEL))
 	@mkdir -p $(DRC_DRAW_DIR)
 	@failed=0; \
 	for seed in $(DRC_SEEDS); do \
