@@ -14,6 +14,13 @@ proc repair_routed {hold_margin setup_margin all_gains slew_margin extract_args 
     -route_args $route_args
 }
 
+# NOISE CURES
+# With 0, repair buffers no net only because its neighbours' switching or a
+# block input wants sharper edges, which no limit asks for.
+proc noise_cures {on} {
+  set_signoff_parts -noise_cures $on
+}
+
 # EDITS ON A ROUTED DESIGN
 # Cells and nets changed between the two calls are placed, routed in detail
 # and extracted. Returns the router's summary (overflow, violations, slack).

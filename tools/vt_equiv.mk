@@ -10,7 +10,8 @@ VT_CHECK_TOP_LAYOUT ?= $(VT_TOP_LAYOUT)
 VT_EQUIV_DIR ?= $(BUILD)/equiv/vt
 VT_EQUIV_TILE_NETLIST = $(VT_CHECK_TILE_LAYOUT)/dpc_tile.v
 VT_EQUIV_TOP_NETLIST = $(VT_CHECK_TOP_LAYOUT)/dpc_top.v
-VT_EQUIV = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) EQUIV_TAG=vt_equiv \
+VT_EQUIV_TAG ?= vt_equiv
+VT_EQUIV = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) EQUIV_TAG=$(VT_EQUIV_TAG) \
   EQUIV_DIR=$(VT_EQUIV_DIR)
 
 .PHONY: vt-equiv vt-equiv-tile vt-equiv-top
@@ -21,6 +22,12 @@ vt-equiv: vt-equiv-tile vt-equiv-top
 vt-equiv-tile: $(VT_EQUIV_TILE_NETLIST) $(TILE_NETLIST)
 	$(VT_EQUIV) equiv-tile EQUIV_TILE_NETLIST=$(VT_EQUIV_TILE_NETLIST)
 
-vt-equiv-top: $(VT_EQUIV_TOP_NETLIST) $(ECO1_SYNTH)/dpc_top.v $(ECO1_PATCHED)
-	$(VT_EQUIV) equiv-top EQUIV_TOP_NETLIST=$(VT_EQUIV_TOP_NETLIST) EQUIV_TOP_RTL='$(ECO1_EQUIV_RTL)' \
-	  EQUIV_TOP_STAGES=$(ECO1_EQUIV_STAGES)
+# The top's RTL and synthesis are ECO 1's unless a later ECO names its own.
+VT_CHECK_DESIGN ?= $(ECO1_DESIGN)
+VT_CHECK_SRC ?= $(ECO1_SRC)
+VT_EQUIV_TOP_SYNTH ?= $(ECO1_SYNTH)
+VT_EQUIV_TOP_RTL = $(call json_list,$(VT_CHECK_DESIGN),["files"])
+
+vt-equiv-top: $(VT_EQUIV_TOP_NETLIST) $(VT_EQUIV_TOP_SYNTH)/dpc_top.v $(VT_CHECK_SRC)/patched.done
+	$(VT_EQUIV) equiv-top EQUIV_TOP_NETLIST=$(VT_EQUIV_TOP_NETLIST) EQUIV_TOP_RTL='$(VT_EQUIV_TOP_RTL)' \
+	  EQUIV_TOP_STAGES=$(VT_EQUIV_TOP_SYNTH)/stages
