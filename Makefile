@@ -71,10 +71,10 @@ early: $(EARLY_TILE) $(EARLY_TOP)
 	signoff run signoff/dpc_top.toml --early $(EARLY_TOP) --out $(BUILD)/signoff/dpc_top.early
 
 # CONTINUOUS INTEGRATION
-# Sign-off on the sources at both levels and of the ECO, the layout flow at
-# full size with the ECO on the routed top and the threshold swap at both
-# levels, the early sign-off on each placed database, and the project's own
-# checks.
+# Sign-off on the sources at both levels and of the ECOs, the layout flow at
+# full size with ECO 1 on the routed top, the threshold swap at both levels
+# and ECO 2 on the swapped top, the early sign-off on each placed database,
+# and the project's own checks.
 # signoff exits 0 on PARTIAL and OPEN, so only a failure fails the run.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 3
@@ -99,17 +99,19 @@ ci-run: ci-layout-lane ci-signoff-top ci-side-lane
 # LAYOUT LANE
 # The tile's views and GDS come straight after its route, so that they are in
 # place before the top's flow and the early run of the top need them. The
-# threshold swap then runs on the routed tile and on the ECO's top.
+# threshold swap then runs on the routed tile and on ECO 1's top, and ECO 2
+# on the swapped top.
 ci-layout-lane: synth-tile synth-top dpc_tile_route views dpc_tile_gds dpc_top_route ci-flow \
   check_floorplan dpc_top_gds check-vt check-xstate check-xstate-gates equiv equiv-booth check-scan check-idle-power \
   eco1-layout eco1-route-check eco1-equiv \
-  vt-tile-layout vt-tile-views vt-top-layout vt-route-check vt-equiv
+  vt-tile-layout vt-tile-views vt-top-layout vt-route-check vt-equiv \
+  eco2-layout eco2-route-check eco2-equiv
 
 # SIGN-OFF LANE
-# The top, then the ECO on its patched sources.
-ci-signoff-top: $(BUILD)/dpc_top_eco1/src/patched.done
+# The top, then ECO 2 on its patched sources, which hold ECO 1's.
+ci-signoff-top: $(BUILD)/dpc_top_eco2/src/patched.done
 	signoff run signoff/dpc_top.toml --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/dpc_top.ci
-	signoff run signoff/dpc_top_eco1.toml --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/dpc_top_eco1.ci
+	signoff run signoff/dpc_top_eco2.toml --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/dpc_top_eco2.ci
 
 # SIDE LANE
 # The early runs wait behind the tile's sign-off checks, by which time the
@@ -119,13 +121,16 @@ ci-side-lane: rtl-lint ci-signoff-tile ci-signoff-vt dpc_tile_early dpc_top_earl
 ci-signoff-tile:
 	signoff run signoff/dpc_tile.toml --only $(CI_CHECKS) -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_tile.ci
 
-# The swapped levels' configurations share their design description, RTL and
-# benches with dpc_tile and dpc_top_eco1, so bench, coverage and mutants would
-# only repeat those runs. Lock and design are their own: each configuration is
-# held to the locked limits of its level and read whole. In a clone without
-# the locked files lock has nothing to judge, and a run of it alone fails.
-ci-signoff-vt:
+# The swapped tile shares its design description, RTL and bench with
+# dpc_tile, so bench, coverage and mutants would only repeat that run. The
+# earlier releases' tops, ECO 1's and the swapped one, have benches that ECO
+# 2's holds whole, with its new cases added. Lock and design are each
+# configuration's own: it is held to the locked limits of its level and read
+# whole. In a clone without the locked files lock has nothing to judge, and a
+# run of it alone fails.
+ci-signoff-vt: $(BUILD)/dpc_top_eco1/src/patched.done
 	signoff run signoff/dpc_tile_vt.toml --only lock,design -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_tile_vt.ci
+	signoff run signoff/dpc_top_eco1.toml --only lock,design -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_top_eco1.ci
 	signoff run signoff/dpc_top_vt.toml --only lock,design -j $(CI_SIDE_CORES) --out $(BUILD)/signoff/dpc_top_vt.ci
 
 clean-synth:
@@ -151,6 +156,8 @@ VT_NETLISTS = dpc_tile=$(BUILD)/dpc_tile/layout/dpc_tile.v dpc_top=$(BUILD)/dpc_
 -include flow/vt.mk
 -include scripts/guard.mk
 -include scripts/leakage.mk
+# Release 1.5: ECO 2 on release 1.4.1's top.
+-include eco/eco2.mk
 -include scripts/vt_checks.mk
 -include tools/vt_equiv.mk
 -include scripts/handoff.mk

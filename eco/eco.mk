@@ -9,11 +9,13 @@ ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL))
 
 $(eval $(call content_stamp,eco1_src,$(TOP_RTL) $(wildcard tb/*.sv tb/cells/*.sv) $(ECO1_PATCHES),patch -p1))
 
+# The arguments are the copy's folder and the patches, in order.
+patched_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb $(1)/ && \
+  for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; done && \
+  cd $(1) && find rtl tb -type f | sort | xargs md5sum > patched.done
+
 $(ECO1_SRC)/patched.done: $(STAMPS)/eco1_src.md5
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; done
-	cd $(ECO1_SRC) && find rtl tb -type f | sort | xargs md5sum > patched.done
+	$(call patched_copy,$(ECO1_SRC),$(ECO1_PATCHES))
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/patched.done
@@ -25,10 +27,13 @@ ECO1_NETLIST := $(ECO1_DIR)/synth/dpc_top.v
 $(eval $(call content_stamp,eco1_synth,$(ECO1_RTL) constraints/dpc_top.func.sdc $(SYNTH_SCRIPT),$(PLATFORM_DIR) dpc_top))
 $(STAMPS)/eco1_synth.md5: $(ECO1_SRC)/patched.done
 
+# The argument is the patched RTL.
+patched_synth = rm -rf $(@D) && mkdir -p $(@D) && \
+  { $(SYNTH) dpc_top $(@D) "dpc_tile" $(1) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; } && \
+  grep -h "FLOW-040" $(@D)/synth.log
+
 $(ECO1_NETLIST): $(STAMPS)/eco1_synth.md5
-	@rm -rf $(@D) && mkdir -p $(@D)
-	$(SYNTH) dpc_top $(@D) "dpc_tile" $(ECO1_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(@D)/synth.log
+	$(call patched_synth,$(ECO1_RTL))
 
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_NETLIST)
@@ -43,7 +48,9 @@ ECO1_PATCH := $(ECO1_LAYOUT)/eco_patch.tcl
 ECO1_CELL_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*
 ECO1_MACRO_LEFS := $(TILE_VIEWS)/dpc_tile.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 ECO1_ENV = $(dpc_top_ENV) RESULTS_DIR=$(ECO1_LAYOUT) REPORTS_DIR=$(ECO1_LAYOUT)/reports ECO_PATCH=$(ECO1_PATCH) \
-  ECO_FROZEN_START=$(dpc_top_DIR)/dpc_top.def
+  ECO_NAME=eco1 ECO_SLEW_MARGIN=25 ECO_NOISE_CURES=1 ECO_FROZEN_START=$(dpc_top_DIR)/dpc_top.def \
+  ECO_FROZEN_REASON="ECO 1 adds the dose ceiling's registers, which join the clock tree, and removes the gates that \
+  the changed registers no longer read."
 ECO1_RUN = mkdir -p $(ECO1_LAYOUT)/reports $(ECO1_LAYOUT)/logs && \
   env $(ECO1_ENV) $(PNR) -log $(ECO1_LAYOUT)/logs/$(basename $(notdir $@)).log
 

@@ -28,6 +28,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-
 CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
 PORT = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;", re.M)
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+REGISTER_TYPE = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
 
 
 def plain(name):
@@ -242,6 +243,31 @@ class Netlist:
                         sys.exit(f"{path}: net {net} has two drivers")
                     self.driver[net] = (name, pin)
 
+    def take_register_names(self, other):
+        """Renames each register that other lacks to other's register of the
+        same RTL name, where exactly one such is missing here. Synthesis names
+        a register by its RTL name and its inferred type, so a flop that
+        loses its synchronous reset comes out under a new name."""
+        def rtl_name(name):
+            return REGISTER_TYPE.sub("", name)
+        missing = {}
+        for name, (master, _) in other.cells.items():
+            if name not in self.cells and other.kind(master) == "register":
+                missing.setdefault(rtl_name(name), []).append(name)
+        renamed = []
+        for name in list(self.cells):
+            master, pins = self.cells[name]
+            if name in other.cells or self.kind(master) != "register":
+                continue
+            candidates = missing.get(rtl_name(name), [])
+            if len(candidates) == 1:
+                self.cells[candidates[0]] = self.cells.pop(name)
+                for net, (driver, pin) in self.driver.items():
+                    if driver == name:
+                        self.driver[net] = (candidates[0], pin)
+                renamed.append((name, candidates[0]))
+        return renamed
+
     def kind(self, master):
         if master in self.macro_outputs:
             return "macro"
@@ -429,6 +455,8 @@ def main():
                     macro_outputs[macro].add(pin)
     frozen = Netlist(args.frozen, functions, macro_outputs)
     patched = Netlist(args.patched, functions, macro_outputs)
+    for name, frozen_name in patched.take_register_names(frozen):
+        print(f"register {name} of the patched netlist is {frozen_name} of the frozen one")
     routed = Netlist(args.routed, functions, macro_outputs)
 
     # RANDOM LEAVES
@@ -485,6 +513,19 @@ def main():
     changed.sort()
     print(f"endpoints proved unchanged {sum(proved)} of {len(to_prove)}, changed {len(changed)}")
     new_registers = sorted({name for name, pin in changed if name != "port" and name not in frozen.cells})
+
+    # The ECO's cell goal is set from the size of these cones.
+    cone = set()
+    stack = [patched_points[point] for point in changed]
+    while stack:
+        net = stack.pop()
+        if net in patched.driver and patched.driver[net][0] not in cone:
+            name = patched.driver[net][0]
+            master, pins = patched.cells[name]
+            if patched.kind(master) == "gate":
+                cone.add(name)
+                stack.extend(n for p, n in pins.items() if not patched.is_output(master, p))
+    print(f"gates in the changed cones of the patched netlist {len(cone)}, new registers {len(new_registers)}")
 
     # ROUTED NETS BY VALUE
     # A routed net is known by its values, unless they are nearly constant.

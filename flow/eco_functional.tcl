@@ -8,6 +8,10 @@ source $::env(ECO_PATCH)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+
+# Each ECO's cells and nets take its own prefix, because the base may hold
+# an earlier ECO's.
+set eco_name $::env(ECO_NAME)
 set log [open $reports/eco_changes.txt w]
 
 # BASE CELLS
@@ -35,12 +39,12 @@ set inverters [dict create]
 set new_inverters {}
 
 proc eco_net {reference} {
-  global block db new_nets inverters
+  global block db new_nets inverters eco_name
   lassign $reference kind name pin
   switch $kind {
     new {
       if {![dict exists $new_nets $name]} {
-        dict set new_nets $name [odb::dbNet_create $block "eco1_net[dict size $new_nets]"]
+        dict set new_nets $name [odb::dbNet_create $block "${eco_name}_net[dict size $new_nets]"]
       }
       return [dict get $new_nets $name]
     }
@@ -54,9 +58,9 @@ proc eco_net {reference} {
     inverted {
       if {![dict exists $inverters $name]} {
         set source [eco_net [list net $name]]
-        set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] "eco1_inv[dict size $inverters]"]
+        set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] "${eco_name}_inv[dict size $inverters]"]
         lappend ::new_inverters $inverter
-        set output [odb::dbNet_create $block "eco1_inv_net[dict size $inverters]"]
+        set output [odb::dbNet_create $block "${eco_name}_inv_net[dict size $inverters]"]
         [$inverter findITerm A] connect $source
         [$inverter findITerm Y] connect $output
         dict set inverters $name $output
@@ -70,7 +74,7 @@ proc eco_net {reference} {
       }
       set iterm [$inst findITerm $pin]
       if {[$iterm getNet] eq "NULL"} {
-        $iterm connect [odb::dbNet_create $block "eco1_pin_net_[$inst getId]_$pin"]
+        $iterm connect [odb::dbNet_create $block "${eco_name}_pin_net_[$inst getId]_$pin"]
       }
       return [$iterm getNet]
     }
@@ -115,7 +119,7 @@ foreach entry $eco_new_registers {
 set new_gates {}
 foreach entry $eco_gates {
   lassign $entry name master connections
-  set gate [odb::dbInst_create $block [$db findMaster $master] "eco1_[string trim $name _]"]
+  set gate [odb::dbInst_create $block [$db findMaster $master] "${eco_name}_[string trim $name _]"]
   lappend new_gates $gate
   foreach {pin reference} $connections {
     [$gate findITerm $pin] connect [eco_net $reference]
@@ -467,7 +471,13 @@ foreach inst [$block getInsts] {
 }
 set eco_hold_margin 3            ;# ps
 set eco_setup_margin 5           ;# ps
-set eco_slew_margin 25           ;# percent
+# The slew margin is the ECO's own, because repair buffers every base net
+# that lies inside it. For the same reason an ECO may turn off the cures of
+# nets into blocks, which need no limit.
+set eco_slew_margin $::env(ECO_SLEW_MARGIN)
+if {!$::env(ECO_NOISE_CURES)} {
+  noise_cures 0
+}
 # Repair routes for any gain but moves no clock, since the tree is frozen.
 repair_routed $eco_hold_margin $eco_setup_margin 0 $eco_slew_margin $eco_extract_args $eco_route_args
 
@@ -530,8 +540,8 @@ foreach inst [$block getInsts] {
     incr fill_left
   } elseif {![dict exists $base_cells $name]} {
     incr added_cells
-    if {$inst ni $new_registers && ![string match eco1_* $name]} {
-      $inst rename "eco1_$name"
+    if {$inst ni $new_registers && ![string match ${eco_name}_* $name]} {
+      $inst rename "${eco_name}_$name"
     }
   }
 }
@@ -542,7 +552,7 @@ puts $log "cells added $added_cells, removed [llength $removed], fill cells take
 # released database as the start, each new register, which joins the clock
 # tree, and each gate that the ECO removed.
 set frozen [open $reports/frozen.toml w]
-puts $frozen "# Written by flow/eco_functional.tcl from the ECO's database; make eco1-frozen copies it."
+puts $frozen "# Written by flow/eco_functional.tcl from the ECO's database; make ${eco_name}-frozen copies it."
 puts $frozen {[frozen]}
 puts $frozen "start = \"$::env(ECO_FROZEN_START)\""
 puts $frozen {keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]}
@@ -554,8 +564,7 @@ foreach name [lsort $removed] {
   puts $frozen "  \"[string map {\\ \\\\} $name]\","
 }
 puts $frozen "\]"
-puts $frozen "reason = \"ECO 1 adds the dose ceiling's registers, which join the clock tree, and removes the gates that\
-  the changed registers no longer read.\""
+puts $frozen "reason = \"$::env(ECO_FROZEN_REASON)\""
 close $frozen
 close $log
 report_design_area

@@ -1,19 +1,20 @@
 # RELEASE SIGN-OFF
-# Release 1.4.1: release 1.2's levels to GDS, ECO 1 on its top and the threshold
-# swap at both levels, then the whole sign-off run of the swapped tile and top
-# with the release bars, another draw of the DRC windows at each level, and
-# the project's own checks on both swapped layouts. A build step that fails
+# Release 1.5: release 1.2's levels to GDS, ECO 1 on its top, the threshold
+# swap at both levels and ECO 2 on the swapped top, then the whole sign-off
+# run of the swapped tile and ECO 2's top with the release bars, another draw
+# of the DRC windows at each level, and the project's own checks on both
+# layouts. A build step that fails
 # stops the run. The sign-off runs and the checks all run whatever the others
 # give, and the summary fails unless every configuration says SIGNOFF PASS,
 # every extra DRC draw passes and every check passes.
 RELEASE_DIR := $(BUILD)/signoff
 RELEASE_SUMMARY := $(RELEASE_DIR)/summary.txt
-RELEASE_LEVELS := dpc_tile_vt dpc_top_vt
-RELEASE_BUILD := synth gds views eco1-gds vt-gds vt-tile-views
-RELEASE_DRC_LEVELS := dpc_tile_vt dpc_top_vt
+RELEASE_LEVELS := dpc_tile_vt dpc_top_eco2
+RELEASE_BUILD := synth gds views eco1-gds vt-gds vt-tile-views eco2-gds
+RELEASE_DRC_LEVELS := dpc_tile_vt dpc_top_eco2
 RELEASE_DRC_SEED ?= 13
-RELEASE_CHECKS := vt-check-floorplan vt-check-slices vt-check-scan vt-check-xstate vt-check-xstate-gates \
-  vt-check-vt vt-check-idle-power vt-flat-timing vt-check-clock-tree vt-equiv equiv-booth handoff
+RELEASE_CHECKS := eco2-check-floorplan eco2-check-slices eco2-check-scan eco2-check-xstate eco2-check-xstate-gates \
+  eco2-check-vt eco2-check-idle-power eco2-flat-timing eco2-check-clock-tree eco2-equiv equiv-booth handoff
 SIGNOFF_JOBS ?= 8
 RELEASE_FLAGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # A recipe line that names $(MAKE) runs even under make -n. The checks' lines
@@ -23,10 +24,11 @@ RELEASE_CHECK_MAKE = $(MAKE) $(RELEASE_FLAGS)
 # Earlier releases, each signed off whole into a folder of its own.
 SIGNOFF_V1_2 := dpc_tile dpc_top
 SIGNOFF_V1_3 := dpc_tile dpc_top_eco1
+SIGNOFF_V1_4_1 := dpc_tile_vt dpc_top_vt
 RECORD_LEVELS ?= $(RELEASE_LEVELS)
 
 .PHONY: signoff release-build release-signoff release-drc release-checks signoff-summary signoff-record \
-  signoff-v1.2 signoff-v1.3
+  signoff-v1.2 signoff-v1.3 signoff-v1.4.1
 
 signoff:
 	@rm -rf $(RELEASE_DIR)/checks $(RELEASE_SUMMARY) $(foreach level,$(RELEASE_LEVELS),$(RELEASE_DIR)/$(level).log) \
@@ -61,6 +63,9 @@ signoff-v1.2: gds views
 
 signoff-v1.3: gds views eco1-gds
 	$(call whole_runs,$(RELEASE_DIR)/v1.3,$(SIGNOFF_V1_3),--release,)
+
+signoff-v1.4.1: vt-gds vt-tile-views
+	$(call whole_runs,$(RELEASE_DIR)/v1.4.1,$(SIGNOFF_V1_4_1),--release,)
 
 # The DRC check reads a draw of the die's windows. Each layout is read once
 # more in another draw, in a folder of its own.
