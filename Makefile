@@ -4,6 +4,7 @@ BUILD := build
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
+-include tools/timing.mk
 -include tools/scan.mk
 
 # SOURCES
@@ -163,3 +164,5 @@ VT_NETLISTS = dpc_tile=$(BUILD)/dpc_tile/layout/dpc_tile.v dpc_top=$(BUILD)/dpc_
 -include scripts/handoff.mk
 -include scripts/release.mk
 -include scripts/drc_draws.mk
+# Link, APB and reset timing that the documents state, measured in RTL simulation.
+-include scripts/timing.mk
