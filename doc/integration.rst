@@ -186,11 +186,13 @@ A swath is run as follows:
 - Send ``3 * 64 * BANDS`` bitmap beats and take ``24 * 64 * BANDS`` dose beats.
   The corrector holds at most 68 rows of bitmap ahead of the dose stream
   (64 in the banks, two in the input assembler and two in the output
-  streamer), so the formatter must drain the dose link for the bitmap link
-  to keep moving.
+  streamer), and the last two beats of one more in the port stage, so the
+  formatter must drain the dose link for the bitmap link to keep moving.
 - DONE (or ABORT after a core reset) ends the swath. Write 1 to clear it.
   START is refused for up to 8 ``apb_clk`` cycles after DONE while the
-  handshakes close.
+  handshakes close. After an APB reset in mid-swath neither DONE nor ABORT
+  is set, and BUSY's fall ends the swath. START is then refused for up to 8
+  cycles from BUSY's fall or the reset's release, whichever is later.
 
 Idle
 ----
@@ -225,8 +227,10 @@ Resets
   from its first beat. START is refused while the core is in reset.
 - An APB reset alone clears the APB registers, ``irq`` and any START request
   that the core has not taken. A running swath finishes with its own
-  configuration. STATUS.BUSY reads 1 until it ends, and its end sets neither
-  DONE nor ``irq``.
+  configuration. STATUS.BUSY reads 1 until it ends, and neither its end nor a
+  core reset sets DONE, ABORT or ``irq``. The APB block's view of the core is
+  not reset, so CORE_RESET reads 1 from the first access if the core is in
+  reset, and START is refused until an open handshake has closed.
 - No port accepts a transfer on the edge at which its reset asserts.
 
 Scan

@@ -43,7 +43,9 @@ Link beats
 
 A transfer happens on a rising ``core_clk`` edge at which valid and ready are
 both high. Data must be held while valid is high and ready is low, and valid,
-once high, stays high until the transfer.
+once high, stays high until the transfer. While ``core_rst_n`` is low, the
+source may withdraw or change a beat that was not taken. The first beat taken
+after the next START is that swath's first.
 
 - Bitmap beat: beat ``j`` of a row (``j = 0, 1, 2``) carries columns ``64j``
   to ``64j + 63``, bit ``i`` for column ``64j + i``. Rows come in order, three
@@ -59,8 +61,11 @@ APB
 
 APB access is in the usual two phases. The block answers in the access phase
 with ``apb_pready`` high and no wait state, once both the APB reset and its
-delayed copy have released. A read of an unmapped address returns 0 and a
-write to it is ignored, both with PSLVERR.
+delayed copy have released. Read data, PSLVERR and whether a write is
+accepted are decided at the edge that ends the setup phase, on the registers
+as they stand then, and an accepted write lands at the access edge. A read of
+an unmapped address returns 0 and a write to it is ignored, both with
+PSLVERR.
 
 Registers
 ~~~~~~~~~
@@ -80,9 +85,29 @@ Offset   Name      Access  Reset        Fields
 =======  ========  ======  ===========  ====================================================
 
 Unused bits read 0. STATUS.BUSY is the APB block's busy flag ORed with the
-synchronized swath-running level of the sequencer, whose synchronizer
-``apb_rst_n`` does not clear. ``irq`` is ``IRQ_EN and (DONE or ABORT)``,
-registered on ``apb_clk``.
+synchronized swath-running level of the sequencer. ``apb_rst_n`` clears none
+of the synchronizers that carry the core's levels (running, ``ack``, ``done``
+and the core reset), so from the first access after an APB reset BUSY,
+CORE_RESET and the acceptance of START follow the core as it is. ``irq`` is
+``IRQ_EN and (DONE or ABORT)``, registered on ``apb_clk``.
+
+Status follows the core within these bounds, counted in ``apb_clk`` edges
+after the event:
+
+==============================================  ==============================
+Event                                           Seen
+==============================================  ==============================
+last dose beat of a swath                       DONE within 5 edges
+``core_rst_n`` asserts                          CORE_RESET within 4 edges, and
+                                                ABORT within 4 if the block's
+                                                own busy flag is set
+``core_rst_n`` releases                         CORE_RESET falls within 4
+                                                edges
+``apb_rst_n`` releases                          ``apb_pready`` rises at the
+                                                third edge, so the first
+                                                transfer completes at the
+                                                fourth
+==============================================  ==============================
 
 Writes that are refused
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,13 +126,16 @@ Each of these ends with PSLVERR and changes nothing.
 A write of CTRL with START = 0 sets IRQ_EN and is always accepted.
 
 After DONE or ABORT is set, START is refused until both handshakes have
-closed, which takes at most 8 ``apb_clk`` cycles. STATUS.CORE_RESET rises
-within 4 ``apb_clk`` edges of ``core_rst_n`` asserting, and a START accepted
-in that window ends as ABORT.
+closed, which takes at most 8 ``apb_clk`` cycles. After an APB reset, the
+same holds from BUSY's fall or the reset's release, whichever is later. A
+START accepted between ``core_rst_n`` asserting and STATUS.CORE_RESET rising
+ends as ABORT.
 
-An APB reset during a swath clears BUSY's own flag, so the swath's end sets
-neither DONE nor ``irq``. STATUS.BUSY reads 1 until the swath ends, through
-the running level.
+An APB reset during a swath clears BUSY's own flag, so neither the swath's
+end nor a core reset sets DONE, ABORT or ``irq``. STATUS.BUSY reads 1 until
+the swath ends, through the running level. An APB reset at a swath's end
+leaves the completion handshake open for a few cycles, and START is refused
+until it closes.
 
 Dose ceiling
 ~~~~~~~~~~~~

@@ -314,9 +314,25 @@ rate, LANES = 4             ring 64, 128 rows        9,768      below 1 s
 ==========================  =======================  =========  ========
 
 Times are on four threads. No run found a fault in the rules. In the rate run
-the first dose beat leaves 111, 183 and 255 cycles after swath start for
-``PASSES`` of 1, 2 and 3, and the two bands then take 3,072 cycles, so a band
-takes 1,536 cycles. LANES = 3 and 2 give the same band time.
+the model's first dose beat leaves 111, 183 and 255 cycles after swath start
+for ``PASSES`` of 1, 2 and 3, and the two bands then take 3,072 cycles, so a
+band takes 1,536 cycles. LANES = 3 and 2 give the same band time.
+
+The RTL's first beat comes one frame later than the model's, because row 0 is
+ready for its refill (three beats and the settle count) only after the first
+frame's refill slot, so the first refill takes the second frame's. The model
+lacks that frame. Counted from the cycle in which ``bm_ready`` first rises,
+the RTL's first dose beat leaves after these cycles, and a band then takes
+1,536 cycles in every case (run ``rtl_timing_01``):
+
+===========  ============  ============  ============
+LANES        PASSES = 1    PASSES = 2    PASSES = 3
+===========  ============  ============  ============
+4            136           208           280
+3 and 2      136           208           304
+===========  ============  ============  ============
+
+``bm_ready`` rises 6 cycles after the ``apb_clk`` edge that accepts START.
 
 The models fixed these points, which the RTL must follow:
 
@@ -367,12 +383,18 @@ spine, and each bank wrapper expands its eight columns to two pixel words.
 
 The output streamer holds two rows. An output read moves a whole row from all
 24 banks into a free row buffer, through a register pipeline that runs east
-along the spine. A buffer is free when all 24 beats of its row have been
-taken. With ``dose_ready`` held high the streamer sends a beat in every
-cycle. A frame of 24 cycles makes this hold for any delay of at most 24
-cycles from the sequencer's issue of the output read to the first beat: the read that refills
-a buffer is issued in the first output slot after the buffer empties, which
-is 24 cycles before the other buffer runs dry.
+along the spine. A buffer is free when its last beat has moved to the
+two-beat port stage. With ``dose_ready`` held high the streamer sends a beat
+in every cycle. A frame of 24 cycles makes this hold for any delay of at most
+24 cycles from the sequencer's issue of the output read to the first beat:
+the read that refills a buffer is issued in the first output slot after the
+buffer empties, which is 24 cycles before the other buffer runs dry.
+
+After ``dose_ready`` has been low, the refill read still waits for the
+frame's output slot, so the stream can leave a gap before it sends a beat in
+every cycle again. In run ``rtl_timing_01`` every stall from 1 to 300 cycles
+left at most one gap, of at most 13 cycles, ending within 63 cycles of
+``dose_ready`` rising.
 
 Dose ceiling (added by ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +438,9 @@ apb_clk    10 ns       APB registers, irq, the APB side of the crossings
 =========  ==========  ======================================================
 
 The two clocks are asynchronous. Every crossing uses a two-flop synchronizer
-wrapper (``dpc_sync``) or data held stable by a synchronized handshake.
+wrapper or data held stable by a synchronized handshake. The APB block's
+synchronizers of core levels (``dpc_sync_norst``) have no reset, and the
+sequencer's synchronizers of APB levels (``dpc_sync``) take the core reset.
 
 Resets
 ~~~~~~
@@ -445,15 +469,18 @@ core_rst_n     aborts the swath; drops ``bm_ready`` and          60 ns and
                ``dose_valid`` at once; clears the sequencer,     8 core_clk
                assembler, streamer, tiles and the core side of   cycles
                the crossings. The APB block sees the reset
-               through a synchronizer, sets ``ABORT`` if busy,
-               clears BUSY and the START request, and refuses
-               START while it lasts.
+               through a synchronizer, sets ``ABORT`` if its own
+               busy flag is set, clears that flag and the START
+               request, and refuses START while it lasts.
 apb_rst_n      clears the APB registers to their reset values,   40 ns and
                ``irq``, and any START request that the core has  8 core_clk
                not taken. A running swath finishes with the      cycles
-               configuration sampled at its start. STATUS.BUSY
-               shows it through a synchronizer that
-               ``apb_rst_n`` does not clear.
+               configuration sampled at its start. The APB
+               block's views of the core (running, ``ack``,
+               ``done`` and the core reset) are not cleared, so
+               from the first access after the reset STATUS.BUSY
+               shows a running swath, CORE_RESET a core in reset,
+               and START is refused while a handshake is open.
 =============  ================================================  ============
 
 The core minimum covers the APB block's two synchronizer stages, the cycle in
@@ -983,6 +1010,35 @@ which fewer than 1% of the compared endpoints do (99th percentile 0.3 ps).
 The largest difference, 3.3 ps, would still leave 11.7 ps, so the sign-off of
 the swapped tile remains the check.
 
+ECO 2 (release 1.5)
+-------------------
+
+ECO 2 is a functional ECO on the routed top of release 1.4.1, made by ECO 1's
+stage. Its RTL change is a patch (``eco/apb_status.patch``) that make applies
+after ECO 1's, and it touches only the APB block:
+
+- The synchronizers that carry ``ack``, ``done`` and the core reset into the
+  APB block have no reset (``dpc_sync_norst``), as the running level's
+  already had (Clocks and resets, Resets).
+- The KERNEL write compares ``2*K0 + 2*K1 + K2`` at its full 11 bits.
+
+The stage's frozen netlist is ECO 1's synthesis, which has the function of
+release 1.4.1's top. Synthesis names a register by its RTL name and its
+inferred type, so the six synchronizer flops that lose their reset come out
+under new names. The stage takes each such register for the frozen register
+of the same RTL name, and the routed flops keep their names and places. The
+tile and its views are release 1.4.1's.
+
+The swap left some 240 nets of the base inside ECO 1's slew margin of 25%
+and some 80 block inputs that the router's noise cures want sharper. Neither
+is a limit, and repair would buffer them all, so ECO 2 keeps no slew margin
+and turns those cures off. Its repair then adds hold buffers where the ECO's
+new paths need them and pads a few base endpoints whose hold lies within
+the router's coupling cushion.
+
+The targets are ECO 1's: no base cell moves, and at most 188 cells are
+added, twice the 94 gates of the changed cones in the patched synthesis.
+
 Test plan
 ---------
 
@@ -1065,6 +1121,27 @@ runs its APB reset sweep a second time with a ceiling of 60, and every
 swath that starts must use it. The model caps every expected dose, and the
 bench writes DOSE_MAX only when the ceiling changes, so the other runs keep
 the release's timing.
+
+With ECO 2 the patched testbench (``eco/apb_status_tb.patch``, after ECO 1's)
+adds three cases to existing runs:
+
+- ``apb`` writes KERNEL with sums of 768 (0x0000_81FF, 0x0000_FF81 and
+  0x0080_78C8), 1,024 and 1,275, each refused with KERNEL unchanged, and
+  two sums of 256, which are taken.
+- ``apb_reset`` ends with 35 swaths of ``PASSES`` = 1 at full rate, each cut
+  by an APB reset at its minimum, placed from 24 beats before the last dose
+  beat to 44 cycles after it in steps of two. The first transfer after the
+  release writes CTRL = 0x3 and the next one LEVEL. A START that is taken
+  must have the LEVEL write refused, BUSY must read 1 until the swath's own
+  last beat, and DONE and ``irq`` must come only then. A refused START is
+  written again and must be taken within 8 ``apb_clk`` cycles of the later
+  of the release and BUSY's fall.
+- ``core_reset`` ends with 27 joint resets from idle, the APB reset 0.6 ns
+  behind the core reset and both at their minimum or longer. START is the
+  first transfer after the APB release, and the core release is swept from
+  14 ns before its access edge to 12 ns after it in 1 ns steps. A START taken
+  while ``core_rst_n`` is low is an error, and every START, at once or
+  written again, must end in DONE with every dose correct.
 
 Both handshakes between the clocks close within the 8 ``apb_clk`` cycles
 that the interface description gives (118 ``core_clk`` cycles). An APB reset acts on ``apb_clk`` edges, so a step
