@@ -140,3 +140,36 @@ finding below was worked through as a concrete case.
      - low
      - The claim is made for the dose stream only. The testbench's unmapped-address probe moves above the register map
      - ``test=apb`` of the patched testbench (DOSE_MAX read-back and refused writes; unmapped accesses at 0x020 and 0x03C)
+
+ECO 2 review
+------------
+
+ECO 2's change to the APB block and its testbench cases were reviewed
+against the requirements, the specification and the interface description,
+by working cases through the patched RTL in simulation: power-up with both
+resets at their minimum from an unknown state, an APB reset at each point of
+the START and completion handshakes, core and APB resets in either order,
+skew between the running and ``done`` synchronizers, scan mode, the KERNEL
+sums, and a wrong mend of each part. One finding came of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - A block that refuses START three or seven ``apb_clk`` cycles longer after each completion handshake passes all 12 runs, because ``apb_reset`` counted its 8-cycle bound from a STATUS read that came at least three accesses after the release
+     - low
+     - ``apb_reset`` writes a refused START again back to back and holds it to 8 cycles after the later of the release and the old swath's DONE bound (5 edges after its last dose beat). The three-cycle version then fails with 21 errors
+     - ``test=apb_reset`` of ECO 2's testbench; ``make rtl-timing`` (START refused after an APB reset, at most 6 cycles)
+
+Two cases the review worked through stand as facts rather than faults. The
+``ack`` synchronizer's reset can't be seen at the ports, because the core
+drops ``ack`` within four core cycles of the request's clear, long before
+the APB reset's minimum ends, so a mend that left it would pass every run.
+A core reset that asserts after the APB reset has released shows on
+CORE_RESET within the interface's bound of 4 edges, not at the first access.

@@ -229,8 +229,9 @@ Resets
   that the core has not taken. A running swath finishes with its own
   configuration. STATUS.BUSY reads 1 until it ends, and neither its end nor a
   core reset sets DONE, ABORT or ``irq``. The APB block's view of the core is
-  not reset, so CORE_RESET reads 1 from the first access if the core is in
-  reset, and START is refused until an open handshake has closed.
+  not reset, so CORE_RESET reads 1 from the first access if the core was in
+  reset before the APB reset released, and START is refused until an open
+  handshake has closed.
 - No port accepts a transfer on the edge at which its reset asserts.
 
 Scan

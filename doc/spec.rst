@@ -1134,8 +1134,9 @@ adds three cases to existing runs:
   release writes CTRL = 0x3 and the next one LEVEL. A START that is taken
   must have the LEVEL write refused, BUSY must read 1 until the swath's own
   last beat, and DONE and ``irq`` must come only then. A refused START is
-  written again and must be taken within 8 ``apb_clk`` cycles of the later
-  of the release and BUSY's fall.
+  written again back to back and must be taken within 8 ``apb_clk`` cycles
+  of the later of the release and the old swath's DONE bound (5 edges after
+  its last dose beat), by which BUSY has fallen.
 - ``core_reset`` ends with 27 joint resets from idle, the APB reset 0.6 ns
   behind the core reset and both at their minimum or longer. START is the
   first transfer after the APB release, and the core release is swept from

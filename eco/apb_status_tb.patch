@@ -1,7 +1,23 @@
 diff -ru a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 --- a/tb/dpc_tb.sv
 +++ b/tb/dpc_tb.sv
-@@ -789,6 +789,14 @@
+@@ -142,6 +142,7 @@
+   int feed_epoch = 0;
+   int dose_beats = 0;
+   int dose_count = 0;
++  realtime last_dose_time;
+   longint core_cycles = 0;
+   longint band_end_cycle[$];
+   realtime band_end_time[$];
+@@ -218,6 +219,7 @@
+         if (dose_data !== expected)
+           fail($sformatf("dose row %0d beat %0d is %h, model %h", row, beat, dose_data, expected));
+         dose_count++;
++        last_dose_time = $realtime;
+         if (dose_count % BAND_DOSE_BEATS == 0) begin
+           band_end_cycle.push_back(core_cycles);
+           band_end_time.push_back($realtime);
+@@ -789,6 +791,14 @@
      apb_write_refused(BANDS, 32'h0);
      expect_configuration(default_settings());
  
@@ -16,7 +32,7 @@ diff -ru a/tb/dpc_tb.sv b/tb/dpc_tb.sv
      // Accepted writes and unused bits
      apb_write(GAIN, 32'hFFFF_FFFF);
      expect_register(GAIN, 32'h0000_003F);
-@@ -796,6 +804,11 @@
+@@ -796,6 +806,11 @@
      expect_register(LEVEL, 32'h0000_005A);
      apb_write(KERNEL, 32'h00FE_0100);
      expect_register(KERNEL, 32'h00FE_0100);
@@ -28,7 +44,7 @@ diff -ru a/tb/dpc_tb.sv b/tb/dpc_tb.sv
      apb_write(PASSES, 32'hFFFF_FFFF);
      expect_register(PASSES, 32'h0000_0003);
      apb_write(BANDS, 32'hFFFF_FFFF);
-@@ -905,6 +918,9 @@
+@@ -905,6 +920,9 @@
    task automatic test_core_reset();
      logic [31:0] status;
      dpc_settings_t settings;
@@ -38,7 +54,7 @@ diff -ru a/tb/dpc_tb.sv b/tb/dpc_tb.sv
  
      // Mid-traffic, after an odd START count
      settings = make_settings(20, 40, 136, 48, 220, 3, 2);
-@@ -973,6 +989,83 @@
+@@ -973,6 +991,83 @@
      expect_no_swath(300);
      random_image(1, 50);
      run_swath(default_settings(), 1'b1);
@@ -122,7 +138,7 @@ diff -ru a/tb/dpc_tb.sv b/tb/dpc_tb.sv
    endtask
  
    // APB reset in mid-traffic: registers reset, the swath finishes unchanged.
-@@ -982,6 +1075,9 @@
+@@ -982,6 +1077,9 @@
      logic error;
      dpc_settings_t settings;
      int wait_edges;
@@ -132,7 +148,7 @@ diff -ru a/tb/dpc_tb.sv b/tb/dpc_tb.sv
  
      settings = make_settings(5, 33, 180, 55, 170, 2, 2);
      configure(settings);
-@@ -1082,6 +1178,89 @@
+@@ -1082,6 +1180,92 @@
      random_image(1, 50);
      run_swath(default_settings(), 1'b0);
      expect_doses_capped(0, BAND_ROWS);
@@ -185,20 +201,21 @@ diff -ru a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +      $display("%0.3f ns APB reset at %0d: START error %b, LEVEL error %b", $realtime, offset, start_error,
 +               level_error);
 +
-+    // Retry after a refused START. The LEVEL write may then go either way,
-+    // because the old swath can still show BUSY. The deadline counts from the
-+    // read that saw BUSY low, which is no earlier than BUSY's fall.
++    // Retry after a refused START, back to back. The LEVEL write may then go
++    // either way, because the old swath can still show BUSY. BUSY falls with
++    // the old swath's DONE bound at the latest, 5 edges after its last beat,
++    // so START must be taken 8 cycles after that or after the release,
++    // whichever is later. The decision falls at the setup edge.
 +    if (!accepted) begin
 +      swath_open = 1'b0;
 +      if (level_error === 1'b0)
 +        settings.level = 'h5A;
 +      registers = settings;
-+      expect_register(LEVEL, 32'(settings.level));
 +      prepare_swath(settings);
-+      wait_not_busy(status);
-+      deadline = $realtime - APB_PERIOD + 8 * APB_PERIOD;
-+      if (deadline < released + 8 * APB_PERIOD)
-+        deadline = released + 8 * APB_PERIOD;
++      deadline = last_dose_time + 5 * APB_PERIOD;
++      if (deadline < released)
++        deadline = released;
++      deadline += 8 * APB_PERIOD;
 +      while (start_error !== 1'b0) begin
 +        swath_open = 1'b1;
 +        apb_access(1'b1, CTRL, 32'h3, unused, start_error);
@@ -206,10 +223,12 @@ diff -ru a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +          break;
 +        swath_open = 1'b0;
 +        if ($realtime - APB_PERIOD > deadline) begin
-+          fail($sformatf("APB reset at %0d: START refused 8 cycles after the release and BUSY's fall", offset));
++          fail($sformatf("APB reset at %0d: START refused 8 cycles after the release and the old swath's end",
++                         offset));
 +          return;
 +        end
 +      end
++      expect_register(LEVEL, 32'(settings.level));
 +      apb_access(1'b1, LEVEL, 32'(settings.level ^ 8'hFF), unused, level_error);
 +    end
 +
