@@ -6,6 +6,7 @@ EQUIV_TILE_RTL ?= $(TILE_RTL)
 EQUIV_TOP_RTL ?= $(TOP_RTL)
 EQUIV_TILE_STAGES ?= $(BUILD)/dpc_tile/synth/stages
 EQUIV_TOP_STAGES ?= $(BUILD)/dpc_top/synth/stages
+EQUIV_TOP_RENAME ?=
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_TAG ?= equiv
 EQUIV_MODES ?= func capture
@@ -26,14 +27,14 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,
 EQUIV_IGNORE := 'TAPCELL_*' 'FILLER*' 'DECAP*'
 
 # The arguments are the level, its netlist, its RTL, its black boxes, its clocks, the scan
-# outputs that the RTL ties low and its synthesis stages. The checker refuses inputs in its own
+# outputs that the RTL ties low, its synthesis stages and a file of instances to rename. The checker refuses inputs in its own
 # folder and paths through a link, so the inputs go to in/ and the job runs from the real path.
 define equiv_level
 $(1)_EQUIV := $$(EQUIV_DIR)/$(1)
 $(1)_EQUIV_STAGES := $(7)
 
 $(1)_EQUIV_INPUTS = $(2) $(3) $$(wildcard $$($(1)_EQUIV_STAGES)/*) $(EQUIV_LIBS) \
-  tools/equiv.mk tools/equiv_job.py
+  tools/equiv.mk tools/equiv_job.py $(8)
 $(1)_EQUIV_SETTINGS = $(EQUIV_REF) $(EQUIV) $(EQUIV_THREADS) $(EQUIV_WALL_S)
 $$(eval $$(call content_stamp,$(EQUIV_TAG)_$(1),$$($(1)_EQUIV_INPUTS),$$($(1)_EQUIV_SETTINGS)))
 
@@ -45,7 +46,8 @@ $$($(1)_EQUIV)/in/ready: $(STAMPS)/$(EQUIV_TAG)_$(1).md5
 	  --remove-port $(6) --findings $$(@D)/findings.txt -o $$(@D)/ref.v $(3) \
 	  > $$($(1)_EQUIV)/ref.log 2>&1 || { tail -20 $$($(1)_EQUIV)/ref.log; exit 1; }
 	cp -r $$($(1)_EQUIV_STAGES) $$(@D)/stages
-	$(EQUIV_JOB) netlist $(2) --out $$(@D)/net.v --remove-port $(6) --ignore $(EQUIV_IGNORE)
+	$(EQUIV_JOB) netlist $(2) --out $$(@D)/net.v --remove-port $(6) --ignore $(EQUIV_IGNORE) \
+	  $(if $(8),--rename $(8))
 	@touch $$@
 
 $$($(1)_EQUIV)/%.pass: $$($(1)_EQUIV)/in/ready
@@ -61,7 +63,7 @@ endef
 $(eval $(call equiv_level,dpc_tile,$(EQUIV_TILE_NETLIST),$(EQUIV_TILE_RTL),,core_clk,scan_out,\
   $(EQUIV_TILE_STAGES)))
 $(eval $(call equiv_level,dpc_top,$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_RTL),dpc_tile,\
-  core_clk apb_clk,scan_out,$(EQUIV_TOP_STAGES)))
+  core_clk apb_clk,scan_out,$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RENAME)))
 
 .PHONY: equiv equiv-tile equiv-top equiv-fault
 equiv: equiv-tile equiv-top

@@ -36,6 +36,16 @@ def copy_netlist(args):
         if pins.strip() and any(fnmatch.fnmatchcase(cell, pattern) for pattern in args.ignore):
             sys.exit(f"error: {cell} {name.strip()} is connected and would be ignored")
 
+    # An ECO's routed registers keep the names that the frozen synthesis gave
+    # them, and a rename gives them the patched synthesis's, which the hints use.
+    if args.rename:
+        for line in Path(args.rename).read_text().splitlines():
+            old, new = line.split()
+            text, count = re.subn(rf"^( \S+ )\\{re.escape(old)}( +)\(",
+                                  lambda match: f"{match.group(1)}\\{new}{match.group(2)}(", text, flags=re.M)
+            if count != 1:
+                sys.exit(f"error: {args.netlist} has {count} instances {old}, expected 1")
+
     module = header[:header.index("(") + 1]
     ports = ",\n    ".join(names)
     body = text[text.index(");"):]
@@ -104,6 +114,7 @@ def parse_args():
     netlist.add_argument("--out", required=True)
     netlist.add_argument("--remove-port", nargs="*", default=[])
     netlist.add_argument("--ignore", nargs="*", default=[], help="cell patterns the job ignores")
+    netlist.add_argument("--rename", help="instances to rename, old and new name on a line")
     netlist.set_defaults(run=copy_netlist)
 
     job = commands.add_parser("job", help="write a job file, paths relative to its folder")
