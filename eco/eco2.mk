@@ -53,10 +53,14 @@ $(eval $(call content_stamp,eco2_patch,flow/eco_cones.py $(ECO1_NETLIST) $(ECO2_
   $(ECO2_MACRO_LEFS),$(ECO1_CELL_LIBS)))
 $(STAMPS)/eco2_patch.md5: $(ECO1_NETLIST) $(ECO2_NETLIST) $(ECO2_BASE)/dpc_top.v $(ECO2_MACRO_LEFS)
 
-$(ECO2_PATCH): $(STAMPS)/eco2_patch.md5
+# The routed registers that the patched synthesis names otherwise are listed
+# for the equivalence proof, whose hints carry the patched names.
+ECO2_RENAMED := $(ECO2_LAYOUT)/renamed_registers.txt
+
+$(ECO2_PATCH) $(ECO2_RENAMED) &: $(STAMPS)/eco2_patch.md5
 	mkdir -p $(@D)
 	python3 flow/eco_cones.py --frozen $(ECO1_NETLIST) --patched $(ECO2_NETLIST) --routed $(ECO2_BASE)/dpc_top.v \
-	  --liberty '$(ECO1_CELL_LIBS)' --lef $(ECO2_MACRO_LEFS) --out $@
+	  --liberty '$(ECO1_CELL_LIBS)' --lef $(ECO2_MACRO_LEFS) --out $(ECO2_PATCH) --renamed $(ECO2_RENAMED)
 
 $(eval $(call content_stamp,eco2_stage,flow/eco_functional.tcl $(ECO2_BASE)/11_final.odb $(ECO2_PATCH) \
   $(LAYOUT_HOOKS) $(VT_TOP_BLOCK_LIBS) $(VT_TOP_BLOCK_FAST_LIBS) $(dpc_top_SETTINGS),$(PNR)))
@@ -112,7 +116,8 @@ eco2-image: doc/img/dpc_top_eco2_layout.png
 # scratch folders of their own. The tile is release 1.4.1's.
 ECO2_CHECK_VARS = VT_CHECK_TOP_LAYOUT=$(ECO2_LAYOUT) VT_CHECK_DESIGN=$(ECO2_DESIGN) VT_CHECK_SRC=$(ECO2_SRC) \
   VT_CHECKS_DIR=$(BUILD)/checks/eco2 VT_SCAN_OUT=$(BUILD)/scan/eco2 VT_FLAT_DIR=$(BUILD)/flat/eco2 \
-  VT_EQUIV_DIR=$(BUILD)/equiv/eco2 VT_EQUIV_TAG=eco2_equiv VT_EQUIV_TOP_SYNTH=$(ECO2_SYNTH)
+  VT_EQUIV_DIR=$(BUILD)/equiv/eco2 VT_EQUIV_TAG=eco2_equiv VT_EQUIV_TOP_SYNTH=$(ECO2_SYNTH) \
+  VT_EQUIV_TOP_RENAME=$(ECO2_RENAMED)
 ECO2_CHECKS := eco2-check-floorplan eco2-check-slices eco2-check-scan eco2-check-xstate eco2-check-xstate-gates \
   eco2-check-vt eco2-check-idle-power eco2-flat-timing eco2-check-clock-tree eco2-equiv
 

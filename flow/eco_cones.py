@@ -437,6 +437,7 @@ def main():
     parser.add_argument("--bits", type=int, default=131072, help="random values a net")
     parser.add_argument("--timeout", type=int, default=60, help="seconds for each proof")
     parser.add_argument("--out", required=True, help="Tcl file for the ECO stage")
+    parser.add_argument("--renamed", help="file of routed registers and their names in the patched netlist")
     args = parser.parse_args()
 
     functions = liberty_functions([p for pattern in args.liberty for p in sorted(glob.glob(pattern))])
@@ -455,8 +456,12 @@ def main():
                     macro_outputs[macro].add(pin)
     frozen = Netlist(args.frozen, functions, macro_outputs)
     patched = Netlist(args.patched, functions, macro_outputs)
-    for name, frozen_name in patched.take_register_names(frozen):
+    renamed = patched.take_register_names(frozen)
+    for name, frozen_name in renamed:
         print(f"register {name} of the patched netlist is {frozen_name} of the frozen one")
+    if args.renamed:
+        with open(args.renamed, "w") as listing:
+            listing.writelines(f"{frozen_name} {name}\n" for name, frozen_name in sorted(renamed))
     routed = Netlist(args.routed, functions, macro_outputs)
 
     # RANDOM LEAVES
