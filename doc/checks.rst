@@ -951,6 +951,63 @@ Hand-off views              pass    every view read back; model port slack +7.4 
 Leakage                     FAIL    33.5% below release 1.3 at SS (32.9%), limit 40%
 ==========================  ======  ===================================================
 
+ECO 2
+-----
+
+ECO 2 changes only the top, and release 1.4.1's checks run on its layout
+with its sources. Each ``eco2-`` target runs the ``vt-`` target of the same
+name with ``VT_CHECK_TOP_LAYOUT`` set to ECO 2's layout, the patched RTL
+and design description of ECO 2 for the RTL runs and the idle power bench,
+and scratch folders of its own (``build/checks/eco2/``, ``build/scan/eco2/``,
+``build/flat/eco2/``, ``build/equiv/eco2/``). ``make eco2-checks`` runs
+them one at a time, with ``equiv-booth`` and ``eco2-handoff``. The tile's
+targets read release 1.4.1's tile again.
+
+The top's proof differs in one point. Synthesis names a register by its RTL
+name and its inferred type, so the six synchronizer flops that lost their
+reset are named ``$_DFF_P_`` in the patched synthesis, whose stages are the
+proof's hints, and keep their ``$_SDFF_PP0_`` names in the routed netlist.
+With those names apart the checker paired no registers and ended
+INCONCLUSIVE. The ECO stage lists the six (``renamed_registers.txt``), and
+the proof's copy of the netlist takes the patched names. The copy stops when
+a listed instance is not found exactly once, which was seen once on a
+pattern that missed the netlist's spacing.
+
+``make handoff`` now writes release 1.5's views (ECO 2's top and release
+1.4.1's tile), and ``make handoff-v1.4.1`` writes release 1.4.1's under
+``build/handoff_v1.4.1/``.
+
+Results on ECO 2's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-checks`` in the project's workspace on ECO 2's layout of commit
+995e9f6 (DEF checksum b0cf8b17…), with the proof's rename of commit 00bde29,
+passed every target:
+
+==========================  ======  ===================================================
+Check                       Result  Figure
+==========================  ======  ===================================================
+Floorplan, tile and top     pass    frozen outlines, 68% and 62%, top chains 2,622 to
+                                    2,690 flops, 10,611 scan flops on chains
+Slices                      pass    every slice flop within one row of its plan
+Scan shift                  pass    16 tile chains of 274; 196 top chains of 274 to
+                                    2,690 flops, after reset, idle and a swath
+Four-state reset, RTL       pass    control outputs known over 2,941 core cycles
+Four-state reset, gates     pass    ECO 2's top and release 1.4.1's tile
+SLVT share                  pass    tile 6.1%, top 0.4% (limit 25%)
+Idle power                  pass    2.257 of 279.089 mW, 0.8%
+Flat timing                 pass    func SS setup +8.1 ps, hold +26.1 ps; FF setup
+                                    +138.7 ps, hold +7.9 ps; shift and capture SS
+                                    setup +360.8 ps, FF +667.4 ps
+Clock across hierarchy      pass    insertion 589.7 ps; bank lead 72.6 to 93.2 ps
+                                    at SS; port registers within 21.3 and 6.2 ps
+Equivalence                 pass    release 1.4.1's tile against the RTL, ECO 2's
+                                    top against its patched RTL, func and capture
+Booth proof                 pass    as before
+Hand-off views              pass    every view read back; model port slack +7.4 ps
+                                    setup at SS, +39.3 ps hold at FF
+==========================  ======  ===================================================
+
 Standard-cell leakage
 ~~~~~~~~~~~~~~~~~~~~~
 
