@@ -121,12 +121,14 @@ eco1-frozen: $(ECO1_LAYOUT)/10_eco.odb
 # the ECO added as dots.
 ECO1_MARKS := eco1_*,u_apb.dose_max*,u_seq.cfg_dose_max*,u_spine_east.ceiling*,u_spine_east.high_*,u_spine_east.low_*,*dose_flags*
 
+# The arguments are the DEF and the options that choose and size the marks.
+top_picture = mkdir -p doc/img && \
+  $(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd gds=$< -rd out=$@ \
+  -rd width_px=800 -rd height_px=540 -rd frame_um=1.0 -rd strap_metals=90 -rd mark_def=$(1) $(2) && \
+  convert $@ -colors 16 PNG8:$@
+
 doc/img/dpc_top_eco1_layout.png: $(ECO1_LAYOUT)/dpc_top.gds $(ECO1_LAYOUT)/dpc_top.def $(FLOW_DIR)/layout_image.py
-	mkdir -p doc/img
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd gds=$< -rd out=$@ \
-	  -rd width_px=800 -rd height_px=540 -rd frame_um=1.0 -rd strap_metals=90 \
-	  -rd mark_def=$(ECO1_LAYOUT)/dpc_top.def -rd mark_patterns='$(ECO1_MARKS)' -rd mark_um=1.5
-	convert $@ -colors 16 PNG8:$@
+	$(call top_picture,$(ECO1_LAYOUT)/dpc_top.def,-rd mark_patterns='$(ECO1_MARKS)' -rd mark_um=1.5)
 
 eco1-image: doc/img/dpc_top_eco1_layout.png
 .PHONY: eco1-image

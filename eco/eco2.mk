@@ -103,11 +103,7 @@ eco2-frozen: $(ECO2_LAYOUT)/10_eco.odb
 # PICTURE
 # The routed top of release 1.5, with the cells that ECO 2 added as dots.
 doc/img/dpc_top_eco2_layout.png: $(ECO2_LAYOUT)/dpc_top.gds $(ECO2_LAYOUT)/dpc_top.def $(FLOW_DIR)/layout_image.py
-	mkdir -p doc/img
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd gds=$< -rd out=$@ \
-	  -rd width_px=800 -rd height_px=540 -rd frame_um=1.0 -rd strap_metals=90 \
-	  -rd mark_def=$(ECO2_LAYOUT)/dpc_top.def -rd mark_patterns='eco2_*' -rd mark_um=3.0
-	convert $@ -colors 16 PNG8:$@
+	$(call top_picture,$(ECO2_LAYOUT)/dpc_top.def,-rd mark_patterns='eco2_*' -rd mark_um=3.0)
 
 eco2-image: doc/img/dpc_top_eco2_layout.png
 

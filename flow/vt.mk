@@ -112,11 +112,7 @@ vt-route-check: $(VT_TILE_LAYOUT)/11_final.odb $(VT_TOP_LAYOUT)/11_final.odb
 # The routed top of release 1.4.1 from its GDS, as the release's, with the top's
 # own swapped cells as dots.
 doc/img/dpc_top_vt_layout.png: $(VT_TOP_LAYOUT)/dpc_top.gds $(VT_TOP_LAYOUT)/dpc_top.def $(FLOW_DIR)/layout_image.py
-	mkdir -p doc/img
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd gds=$< -rd out=$@ \
-	  -rd width_px=800 -rd height_px=540 -rd frame_um=1.0 -rd strap_metals=90 \
-	  -rd mark_def=$(VT_TOP_LAYOUT)/dpc_top.def -rd mark_list=$(VT_TOP_LAYOUT)/reports/vt_swaps.txt -rd mark_um=1.2
-	convert $@ -colors 16 PNG8:$@
+	$(call top_picture,$(VT_TOP_LAYOUT)/dpc_top.def,-rd mark_list=$(VT_TOP_LAYOUT)/reports/vt_swaps.txt -rd mark_um=1.2)
 
 .PHONY: vt-tile-layout vt-tile-views vt-tile-lef vt-tile-gds vt-top-layout vt-top-gds vt-gds vt-route-check vt-image
 vt-tile-layout: $(VT_TILE_LAYOUT)/11_final.odb
