@@ -469,18 +469,19 @@ core_rst_n     aborts the swath; drops ``bm_ready`` and          60 ns and
                ``dose_valid`` at once; clears the sequencer,     8 core_clk
                assembler, streamer, tiles and the core side of   cycles
                the crossings. The APB block sees the reset
-               through a synchronizer, sets ``ABORT`` if its own
-               busy flag is set, clears that flag and the START
-               request, and refuses START while it lasts.
+               through a synchronizer, sets ``ABORT`` if its
+               own busy flag is set, clears that flag and the
+               START request, and refuses START while it lasts.
 apb_rst_n      clears the APB registers to their reset values,   40 ns and
                ``irq``, and any START request that the core has  8 core_clk
                not taken. A running swath finishes with the      cycles
                configuration sampled at its start. The APB
                block's views of the core (running, ``ack``,
-               ``done`` and the core reset) are not cleared, so
-               from the first access after the reset STATUS.BUSY
-               shows a running swath, CORE_RESET a core in reset,
-               and START is refused while a handshake is open.
+               ``done`` and the core reset) are not cleared.
+               From the first access after the reset, BUSY
+               shows a running swath and CORE_RESET a core in
+               reset, and START is refused while a handshake
+               is open.
 =============  ================================================  ============
 
 The core minimum covers the APB block's two synchronizer stages, the cycle in

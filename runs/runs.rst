@@ -55,6 +55,8 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `vt_02`_ (top)         final         +5.1      0            +9.3    n/a        0      94,113
 `signoff_vt_02`_ tile  sign-off      +14.9     0            +7.7    n/a        0      4,805
 `signoff_vt_02`_ top   sign-off      +8.7      0            +6.1    n/a        0      94,113
+`eco2_01`_ (top)       final         +6.1      0            +9.3    n/a        0      94,111
+`signoff_eco2_01`_     sign-off      +8.7      0            +5.8    n/a        0      94,111
 `release_06`_ (top)    sign-off      +8.7      0            +6.1    n/a        0      94,113
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
@@ -92,6 +94,8 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 .. _signoff_vt_01: signoff_vt_01.rst
 .. _vt_02: vt_02.rst
 .. _signoff_vt_02: signoff_vt_02.rst
+.. _eco2_01: eco2_01.rst
+.. _signoff_eco2_01: signoff_eco2_01.rst
 
 Other records: `synth_lanes`_ (lane count from the first synthesis),
 `slices_01`_ (the tile's slice plan with its update pipeline), `ir_top_01`_

@@ -65,6 +65,24 @@ dpc_top_eco1,setup_slack_ns,0.0088
 dpc_top_eco1,synth_cells,28171
 dpc_top_eco1,timed_endpoints,79345
 dpc_top_eco1,wire_length_um,661414
+dpc_top_eco2,bench_band_cycles,1536
+dpc_top_eco2,bench_idle_end_ns,3616.31
+dpc_top_eco2,bench_idle_start_ns,1616.31
+dpc_top_eco2,bench_steady_end_ns,3623.48
+dpc_top_eco2,bench_steady_start_ns,2579
+dpc_top_eco2,cell_area_um2,7645.4
+dpc_top_eco2,core_area_um2,55368.4
+dpc_top_eco2,die_area_um2,150970
+dpc_top_eco2,excepted_endpoints,232
+dpc_top_eco2,exceptions,14
+dpc_top_eco2,hold_slack_ns,0.005841
+dpc_top_eco2,max_delays_ns,10.68
+dpc_top_eco2,period_ns,0.68
+dpc_top_eco2,power_mw,444.093
+dpc_top_eco2,setup_slack_ns,0.0087
+dpc_top_eco2,synth_cells,28142
+dpc_top_eco2,timed_endpoints,79345
+dpc_top_eco2,wire_length_um,661499
 dpc_top_vt,bench_band_cycles,1536
 dpc_top_vt,bench_idle_end_ns,3586.31
 dpc_top_vt,bench_idle_start_ns,1586.31
