@@ -244,28 +244,29 @@ class Netlist:
                     self.driver[net] = (name, pin)
 
     def take_register_names(self, other):
-        """Renames each register that other lacks to other's register of the
-        same RTL name, where exactly one such is missing here. Synthesis names
-        a register by its RTL name and its inferred type, so a flop that
-        loses its synchronous reset comes out under a new name."""
-        def rtl_name(name):
-            return REGISTER_TYPE.sub("", name)
-        missing = {}
-        for name, (master, _) in other.cells.items():
-            if name not in self.cells and other.kind(master) == "register":
-                missing.setdefault(rtl_name(name), []).append(name)
+        """Renames a register that other lacks to other's register of the same
+        RTL name, where each side has exactly one such register that the other
+        lacks. Synthesis names a register by its RTL name and its inferred
+        type, so a flop that loses its synchronous reset comes out under a new
+        name."""
+        def unmatched(netlist, against):
+            names = {}
+            for name, (master, _) in netlist.cells.items():
+                if name not in against.cells and netlist.kind(master) == "register":
+                    names.setdefault(REGISTER_TYPE.sub("", name), []).append(name)
+            return names
+        ours = unmatched(self, other)
+        theirs = unmatched(other, self)
         renamed = []
-        for name in list(self.cells):
-            master, pins = self.cells[name]
-            if name in other.cells or self.kind(master) != "register":
+        for key, names in sorted(ours.items()):
+            if len(names) != 1 or len(theirs.get(key, [])) != 1:
                 continue
-            candidates = missing.get(rtl_name(name), [])
-            if len(candidates) == 1:
-                self.cells[candidates[0]] = self.cells.pop(name)
-                for net, (driver, pin) in self.driver.items():
-                    if driver == name:
-                        self.driver[net] = (candidates[0], pin)
-                renamed.append((name, candidates[0]))
+            name, new = names[0], theirs[key][0]
+            self.cells[new] = self.cells.pop(name)
+            for net, (driver, pin) in self.driver.items():
+                if driver == name:
+                    self.driver[net] = (new, pin)
+            renamed.append((name, new))
         return renamed
 
     def kind(self, master):
