@@ -1037,8 +1037,11 @@ and turns those cures off. Its repair then adds hold buffers where the ECO's
 new paths need them and pads a few base endpoints whose hold lies within
 the router's coupling cushion.
 
-The targets are ECO 1's: no base cell moves, and at most 188 cells are
-added, twice the 94 gates of the changed cones in the patched synthesis.
+No base cell may move, and at most 188 cells may be added, twice the 94
+gates of the changed cones in the patched synthesis. Of those the patch
+builds 21, with 3 inverters, and takes the rest from routed nets. ECO 1's
+5,090 was twice the cells that its patch built (2,190 gates, 352 registers
+and 3 inverters), and by that measure ECO 2's bound would be 48.
 
 Test plan
 ---------

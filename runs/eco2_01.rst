@@ -62,9 +62,11 @@ unchanged. The
 patched synthesis names the six flops ``$_DFF_P_`` where the frozen one
 had ``$_SDFF_PP0_``, so the script now takes a patched register for the
 frozen register of the same RTL name. The changed cones hold 94 gates in the
-patched synthesis. The patch needs 21 new gates and 3 inverters, and reuses
-32 routed nets and 6 inverted ones once the solver proved them equal (it
-refused 4 candidates).
+patched synthesis, which sets the goal of at most 188 added cells. The patch
+needs 21 new gates and 3 inverters, and reuses 32 routed nets and 6 inverted
+ones once the solver proved them equal (it refused 4 candidates). ECO 1's
+goal counted only the cells that its patch built; by that measure ECO 2's
+bound would be 48, which its 42 cells also meet.
 
 Three layouts
 -------------
