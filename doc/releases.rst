@@ -1,13 +1,16 @@
 Release notes
 =============
 
-Whipcord-DPC has had six releases of one design, the engine tile
+Whipcord-DPC has had seven releases of one design, the engine tile
 ``dpc_tile`` and the top ``dpc_top`` with its 24 plane banks. Each release
 has a tag and a release run.
 
 =======  ======  ================  ===============================================
 Release  Tag     Release run       Content
 =======  ======  ================  ===============================================
+1.5      v1.5    ``release_08``    release 1.4.1 with ECO 2 on its top: the APB
+                                   block's views of the core survive an APB reset,
+                                   and KERNEL sums are compared whole
 1.4.1    v1.4.1  ``release_06``    release 1.4's threshold swap again, with a floor
                                    for each mode and corner, so that the top's
                                    test modes keep release 1.3's worst setup
@@ -23,7 +26,7 @@ Release  Tag     Release run       Content
 =======  ======  ================  ===============================================
 
 RTL freeze is declared at commit c738550. From release 1.2 the RTL is
-locked, and ECO 1 changes it only through its patch. The frozen outlines
+locked, and ECOs 1 and 2 change it only through their patches. The frozen outlines
 are the ones that the specification gives in its Floorplan section:
 
 =====  ===================  ============
@@ -35,6 +38,47 @@ top    474.660 x 318.060    150,970.4
 
 The floorplan stage keeps these outlines, and the floorplan check compares
 each die with them.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4.1 with ECO 2 on its routed top (specification,
+ECO 2; run record ``eco2_01``). The tile, its views and every base cell of
+the top stay release 1.4.1's.
+
+- The APB block's synchronizers of the core's ``ack``, ``done`` and reset
+  levels have no reset. From the first access after an APB reset the block
+  sees the core as it is, so START is refused while the old completion
+  handshake is open or the core is in reset, and STATUS.CORE_RESET shows a
+  core reset that began before the APB reset released (interface
+  description, Registers and Writes that are refused).
+- KERNEL compares ``2*K0 + 2*K1 + K2`` at its full width, so every sum other
+  than 256 is refused.
+- The ECO adds 42 cells and removes 23, moves none, and reroutes 224 nets.
+  With ECO 1's stage settings (a slew margin of 25% and the router's noise
+  cures) repair would have buffered 213 base nets, so ECO 2's stage keeps
+  neither.
+- The testbench patch adds the three cases to the ``apb``, ``apb_reset``
+  and ``core_reset`` runs. Each fails on release 1.4.1's sources.
+
+In the recorded whole runs (run record ``signoff_eco2_01``) sign-off gives
+SIGNOFF PASS at ``dpc_tile_vt`` and ``dpc_top_eco2``. The top's frozen
+table holds release 1.4.1's DEF (placement, clock tree, ports, pins, pin
+order and outline) with the 23 removed gates excepted, and its goals allow no
+moved cell and at most 188 added ones. Every slack at every mode and corner
+lies within 0.25 ps of release 1.4.1's, the worst being the shift and capture
+hold at FF (+5.8 against +6.1 ps). Every own check passes on ECO 2's top
+(own checks, ECO 2), the equivalence proof after a rename of the six
+synchronizer flops to their patched synthesis names.
+
+The release run ``release_08`` (``make signoff`` on a clean clone of commit
+ee4e1e4, 128 minutes) rebuilt releases 1.2, 1.3 and 1.4.1 and ECO 2's top
+with the workspace's DEF checksums, gave SIGNOFF PASS with ``--release`` at
+both levels with the recorded figures, passed DRC on a draw of seed 13 at
+both levels (454 of the top's 1,536 windows with the default draw) and all
+12 own checks, 16 of 16. After ee4e1e4 ``flow/eco_cones.py`` changed once,
+with both ECOs' patches byte for byte the same, and the rest were documents.
+Release 1.5 is the commit that records this run.
 
 Release 1.4.1
 -------------
@@ -255,7 +299,24 @@ Release 1.0 (run record ``release_01``) had the double spacing of release
 Known weaknesses
 ----------------
 
-These stand open in release 1.4.1.
+These stand open in release 1.5.
+
+- **ECO 2 beyond its cones.** Besides the 24 cells of its patch, ECO 2's
+  repair padded 10 base endpoints whose hold met within the router's
+  coupling cushion and put one buffer on a ceiling net for the stage's setup
+  margin, and the incremental route moved 224 nets (run record
+  ``eco2_01``). With the noise cures off, the base's block inputs keep
+  release 1.4.1's edges, which meet every limit.
+- **ECO 2's tests.** With the mend the joint-reset sweep of ``core_reset``
+  never has its first START taken, so its branch for a taken START ran only
+  on release 1.4.1's RTL. The ``ack`` synchronizer's reset can't be seen at
+  the ports (design review, ECO 2 review), so no run tells a mend without
+  that part from the whole one. The APB reset sweep of ``apb_reset`` starts
+  15.5 ns before the last beat, where release 1.4.1 already failed, so the
+  lower edge of the faulty window was not found.
+- **RTL timing figures.** ``make rtl-timing`` measures the first beat and
+  the band time at LANES 4, 3 and 2, and the other figures at LANES 4
+  only, on the RTL alone (run record ``rtl_timing_01``).
 
 - **Leakage target.** Standard-cell leakage at SS is 33.5% below release
   1.3's, where the target is 40%. Four runs of the stage at the tile gave

@@ -58,6 +58,7 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 `eco2_01`_ (top)       final         +6.1      0            +9.3    n/a        0      94,111
 `signoff_eco2_01`_     sign-off      +8.7      0            +5.8    n/a        0      94,111
 `release_06`_ (top)    sign-off      +8.7      0            +6.1    n/a        0      94,113
+`release_08`_ (top)    sign-off      +8.7      0            +5.8    n/a        0      94,111
 =====================  ============  ========  ===========  ======  =========  =====  ===========
 
 .. _place_tile_01: place_tile_01.rst
@@ -100,7 +101,7 @@ Run                    Stage         WNS (ps)  TNS (ps)     Hold    Overflow   D
 Other records: `synth_lanes`_ (lane count from the first synthesis),
 `slices_01`_ (the tile's slice plan with its update pipeline), `ir_top_01`_
 (the top's power grid, derived and tried), `bench_02`_ (named runs and
-mutants of the bench), `release_01`_, `release_02`_, `release_03`_, `release_04`_, `release_05`_, `release_06`_ and `release_07`_ (the release runs,
+mutants of the bench), `release_01`_, `release_02`_, `release_03`_, `release_04`_, `release_05`_, `release_06`_, `release_07`_ and `release_08`_ (the release runs,
 ``make signoff`` from a clean checkout) and `bench_03`_ (the completion outcome check, the
 top's surviving mutants traced to the ports, scan shift after idle) and
 `vt_guard_01`_ (the guard band of the threshold swap, the flow's timer against
@@ -121,6 +122,7 @@ the documents state, measured in RTL simulation by ``make rtl-timing``).
 .. _release_05: release_05.rst
 .. _release_06: release_06.rst
 .. _release_07: release_07.rst
+.. _release_08: release_08.rst
 .. _vt_guard_01: vt_guard_01.rst
 .. _vt_guard_02: vt_guard_02.rst
 .. _drc_vt_01: drc_vt_01.rst
