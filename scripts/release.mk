@@ -3,10 +3,10 @@
 # swap at both levels and ECO 2 on the swapped top, then the whole sign-off
 # run of the swapped tile and ECO 2's top with the release bars, another draw
 # of the DRC windows at each level, and the project's own checks on both
-# layouts. A build step that fails
-# stops the run. The sign-off runs and the checks all run whatever the others
-# give, and the summary fails unless every configuration says SIGNOFF PASS,
-# every extra DRC draw passes and every check passes.
+# layouts. A build step that fails stops the run. The sign-off runs and the
+# checks all run whatever the others give, and the summary fails unless every
+# configuration says SIGNOFF PASS, every extra DRC draw passes and every check
+# passes.
 RELEASE_DIR := $(BUILD)/signoff
 RELEASE_SUMMARY := $(RELEASE_DIR)/summary.txt
 RELEASE_LEVELS := dpc_tile_vt dpc_top_eco2
