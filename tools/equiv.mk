@@ -27,8 +27,9 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,
 EQUIV_IGNORE := 'TAPCELL_*' 'FILLER*' 'DECAP*'
 
 # The arguments are the level, its netlist, its RTL, its black boxes, its clocks, the scan
-# outputs that the RTL ties low, its synthesis stages and a file of instances to rename. The checker refuses inputs in its own
-# folder and paths through a link, so the inputs go to in/ and the job runs from the real path.
+# outputs that the RTL ties low, its synthesis stages and a file of instances to rename. The
+# checker refuses inputs in its own folder and paths through a link, so the inputs go to in/
+# and the job runs from the real path.
 define equiv_level
 $(1)_EQUIV := $$(EQUIV_DIR)/$(1)
 $(1)_EQUIV_STAGES := $(7)
