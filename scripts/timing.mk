@@ -6,4 +6,4 @@ TIMING_DIR ?= $(BUILD)/timing
 .PHONY: rtl-timing
 rtl-timing: $(BUILD)/dpc_top_eco2/src/patched.done
 	tclsh tests/timing/run_timing.tcl -sim '$(TIMING_SIM)' -design eco/dpc_top_eco2.json \
-	  -src $(BUILD)/dpc_top_eco2/src -out $(TIMING_DIR)
+	  -src $(BUILD)/dpc_top_eco2/src -out $(TIMING_DIR) -jobs $(TIMING_JOBS)

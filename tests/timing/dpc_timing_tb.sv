@@ -98,6 +98,7 @@ module dpc_timing_tb;
   int bm_next = 0;                 // number of the beat on the bus
   int bm_taken = 0;
   int dose_taken = 0;
+  int dose_total = 0;              // beats the swath sends
   bit source_on = 1'b0;
   bit hold_offer = 1'b0;           // keep an offered beat across a core reset
   longint first_ready_edge = -1;
@@ -114,6 +115,7 @@ module dpc_timing_tb;
   task automatic new_swath(int bands);
     swath_number++;
     bm_total = ROW_BEATS * 64 * bands;
+    dose_total = BAND_BEATS * bands;
     bm_next = 0;
     bm_taken = 0;
     dose_taken = 0;
@@ -165,7 +167,7 @@ module dpc_timing_tb;
       if (dose_taken % BAND_BEATS == 0)
         last_band_end_edge = edge_number;
     end
-    if (gap_watch && dose_ready && !dose_valid)
+    if (gap_watch && dose_ready && !dose_valid && dose_taken < dose_total)
       gap_edges.push_back(edge_number);
   end
 
@@ -673,6 +675,157 @@ module dpc_timing_tb;
              12 * $size(lengths), all_gaps, all_longest, all_end);
   endtask
 
+  // DOSE LINK AFTER A STALL, EVERY LENGTH
+  // Stalls of every length from +length_from to +length_to. By default each
+  // starts at every beat of a row, one after another in one swath. +fresh
+  // gives each its own swath, 600 cycles after the first beat, and +early
+  // right after the first 1 to 24 beats. +align puts a first stall of 0 to
+  // 23 cycles 400 cycles ahead of each, which moves the phase of the row
+  // buffers against the frame. +from_start holds dose_ready low from the edge
+  // that accepts START, and +late=1 starts one stall a length in the last 72
+  // beats of a one-band swath. +late=2 first holds dose_ready low for 1,600
+  // cycles, which fills the ring, and then starts one stall a length in the
+  // last 1,600 beats of a two-band swath, where the ring drains. settle is the number of cycles from the stall's first to
+  // the last in which a bitmap beat was taken, a beat entered a bitmap row,
+  // a refill ended, row_ready changed, a read, write or job left the
+  // sequencer, an output read was issued or on its way, or a beat moved out
+  // of a row buffer.
+  longint activity_edge = -1;
+  bit activity_watch = 1'b0;
+  logic activity_row_ready;
+
+  always @(posedge core_clk) begin
+    if (activity_watch && ((bm_valid && bm_ready) || dut.u_input.beat_valid || dut.u_input.refill_done
+        || dut.u_input.row_ready != activity_row_ready || dut.u_seq.read_stream[7] || dut.u_seq.write_stream[8]
+        || dut.u_seq.job_stream[5] || dut.u_seq.row_issue || dut.u_output.mark != '0 || dut.u_output.move))
+      activity_edge = core_edge($realtime);
+    activity_row_ready = dut.u_input.row_ready;
+  end
+
+  task automatic stall_sample(int length, int beat, output int gaps, output int longest, output int latest_end,
+                              output int settle);
+    longint stall_edge;
+    longint resume_edge;
+    int run = 0;
+    gaps = 0;
+    longest = 0;
+    latest_end = 0;
+    if (beat >= 24) begin
+      wait (dose_taken == beat);
+      dose_ready <= 1'b0;
+      stall_edge = core_edge($realtime) + 1;
+    end else if (beat >= 0) begin
+      wait (dose_taken % 24 == beat);
+      dose_ready <= 1'b0;
+      stall_edge = core_edge($realtime) + 1;
+    end else begin
+      // Called as START's access completes: the stall counts from that edge.
+      stall_edge = core_edge($realtime) + 1;
+    end
+    activity_edge = -1;
+    activity_watch = 1'b1;
+    do
+      @(posedge core_clk);
+    while (core_edge($realtime) < stall_edge + length - 1);
+    activity_watch = 1'b0;
+    settle = (activity_edge < 0) ? 0 : int'(activity_edge - stall_edge + 1);
+    dose_ready <= 1'b1;
+    resume_edge = core_edge($realtime) + 1;
+    gap_edges.delete();
+    gap_watch = 1'b1;
+    repeat (400) @(posedge core_clk);
+    gap_watch = 1'b0;
+    foreach (gap_edges[i]) begin
+      if (i == 0 || gap_edges[i] != gap_edges[i - 1] + 1) begin
+        gaps++;
+        run = 0;
+      end
+      run++;
+      if (run > longest)
+        longest = run;
+      if (gap_edges[i] - resume_edge + 1 > latest_end)
+        latest_end = gap_edges[i] - resume_edge + 1;
+    end
+  endtask
+
+  task automatic test_stall_sweep();
+    int passes = 3;
+    int length_from = 1;
+    int length_to = 300;
+    int align = 0;
+    int fresh = 0;
+    int early = 0;
+    int from_start = 0;
+    int late = 0;
+    int bands;
+    int samples = 0;
+    int all_gaps = 0;
+    int all_longest = 0;
+    int all_end = 0;
+    int settle_max = 0;
+    void'($value$plusargs("passes=%d", passes));
+    void'($value$plusargs("length_from=%d", length_from));
+    void'($value$plusargs("length_to=%d", length_to));
+    void'($value$plusargs("align=%d", align));
+    void'($value$plusargs("fresh=%d", fresh));
+    void'($value$plusargs("early=%d", early));
+    void'($value$plusargs("from_start=%d", from_start));
+    void'($value$plusargs("late=%d", late));
+    if (early || from_start || late)
+      fresh = 1;
+    bands = (late == 1) ? 1 : fresh ? 2 : 65535;
+    for (int length = length_from; length <= length_to; length++) begin
+      for (int shift = 0; shift < (align ? 24 : 1); shift++) begin
+        for (int beat = 0; beat < ((from_start || late) ? 1 : 24); beat++) begin
+          int gaps, longest, latest_end, settle;
+          if (from_start) begin
+            configure(passes, bands);
+            dose_ready = 1'b0;
+            start_swath(bands);
+            stall_sample(length, -1, gaps, longest, latest_end, settle);
+          end else if (fresh || samples == 0) begin
+            configure(passes, bands);
+            start_swath(bands);
+            wait (first_dose_edge > 0);
+            if (!early)
+              repeat (600) @(posedge core_clk);
+            if (late == 2) begin
+              dose_ready <= 1'b0;
+              repeat (1600) @(posedge core_clk);
+              dose_ready <= 1'b1;
+            end
+          end
+          if (!late && dose_taken > (bands - 1) * BAND_BEATS)
+            $error("TIMING ERROR stall sweep ran into the end of the swath");
+          if (align) begin
+            if (shift > 0) begin
+              dose_ready <= 1'b0;
+              repeat (shift) @(posedge core_clk);
+              dose_ready <= 1'b1;
+            end
+            repeat (400) @(posedge core_clk);
+          end
+          if (late == 1)
+            stall_sample(length, dose_total - 1 - (length * 7) % 72, gaps, longest, latest_end, settle);
+          else if (late == 2)
+            stall_sample(length, dose_total - 1 - (length * 7) % 1600, gaps, longest, latest_end, settle);
+          else if (!from_start)
+            stall_sample(length, beat, gaps, longest, latest_end, settle);
+          samples++;
+          if (gaps > all_gaps) all_gaps = gaps;
+          if (longest > all_longest) all_longest = longest;
+          if (latest_end > all_end) all_end = latest_end;
+          if (settle > settle_max) settle_max = settle;
+          if (fresh)
+            wait_idle();
+        end
+      end
+    end
+    $display("FIGURE stall_sweep lanes=%0d passes=%0d length=%0d-%0d align=%0d fresh=%0d early=%0d from_start=%0d late=%0d samples=%0d gaps_max=%0d gap_max=%0d end_max=%0d settle_max=%0d",
+             dpc_pkg::LANES, passes, length_from, length_to, align, fresh, early, from_start, late, samples, all_gaps,
+             all_longest, all_end, settle_max);
+  endtask
+
   // BEAT HELD ACROSS A CORE RESET
   // Case waiting: bm_ready is low after the stall and the beat waits. Case
   // offered: the reset asserts in a cycle in which bm_ready is high.
@@ -778,11 +931,14 @@ module dpc_timing_tb;
   // TEST SELECTION
   initial begin
     string test_name;
+    real watchdog_ns;
     test_name = "latency";
+    watchdog_ns = 5000000.0;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     fork
       begin
-        #5000000.0;
+        #(watchdog_ns);
         $error("TIMING ERROR watchdog");
         $finish;
       end
@@ -797,6 +953,7 @@ module dpc_timing_tb;
       "apb_release": test_apb_release();
       "start_refused": test_start_refused();
       "stall": test_stall();
+      "stall_sweep": test_stall_sweep();
       "held_beat": test_held_beat();
       "core_after_apb": test_core_after_apb();
       default: $error("TIMING ERROR unknown test %s", test_name);

@@ -80,6 +80,36 @@ set runs {
   core_after_apb 4 {+test=core_after_apb}
 }
 
+# The stall sweep: every length from 1 to 2,000 cycles at every beat of a row,
+# in swaths of their own (after the first 1 to 24 beats, or 600 cycles after
+# the first beat) and in one running swath; lengths 1 to 64 after a first
+# stall of 0 to 23 cycles; stalls from START of 320 to 2,400 cycles; stalls in
+# the last three rows, and in the last 1,600 beats after a stall that fills
+# the ring, one start beat a length. At each LANES and PASSES.
+foreach lanes {4 3 2} {
+  foreach passes {1 2 3} {
+    set tag l${lanes}_p$passes
+    foreach {from to} {1 500 501 1000 1001 1500 1501 2000} {
+      lappend runs sweep_${tag}_mid_$from $lanes \
+        "+test=stall_sweep +passes=$passes +fresh=1 +length_from=$from +length_to=$to +watchdog_ns=1e12"
+      lappend runs sweep_${tag}_early_$from $lanes \
+        "+test=stall_sweep +passes=$passes +early=1 +length_from=$from +length_to=$to +watchdog_ns=1e12"
+    }
+    foreach {from to} {1 1000 1001 2000} {
+      lappend runs sweep_${tag}_running_$from $lanes \
+        "+test=stall_sweep +passes=$passes +length_from=$from +length_to=$to +watchdog_ns=1e12"
+    }
+    lappend runs sweep_${tag}_align $lanes \
+      "+test=stall_sweep +passes=$passes +align=1 +length_from=1 +length_to=64 +watchdog_ns=1e12"
+    lappend runs sweep_${tag}_start $lanes \
+      "+test=stall_sweep +passes=$passes +from_start=1 +length_from=320 +length_to=2400 +watchdog_ns=1e12"
+    lappend runs sweep_${tag}_late $lanes \
+      "+test=stall_sweep +passes=$passes +late=1 +length_from=1 +length_to=2000 +watchdog_ns=1e12"
+    lappend runs sweep_${tag}_drain $lanes \
+      "+test=stall_sweep +passes=$passes +late=2 +length_from=1 +length_to=2000 +watchdog_ns=1e12"
+  }
+}
+
 set timescale [dict get $design bench timescale]
 set queue {}
 foreach {name lanes plusargs} $runs {
@@ -202,6 +232,9 @@ set checks {
   7 held_beat {case waiting} 1 {$taken_before_start == 0 && $first_is_held == 1}
   7 held_beat {case offered} 1 {$taken_before_start == 0 && $first_is_held == 1}
   8 core_after_apb_reset {} 1 {$running_on == $samples && $busy_fell == $samples && $done == 0 && $abort == 0}
+  9 stall_sweep {} 126 {$gaps_max <= 1 && $gap_max <= 13 && $end_max <= 63}
+  9 stall_sweep {fresh 1 from_start 0 late 0} 72 {$settle_max + 24 <= 2000}
+  9 stall_sweep {from_start 1} 9 {$settle_max + 24 <= 2400}
 }
 
 set titles {
@@ -213,6 +246,7 @@ set titles {
   6 "dose link gap after a dose_ready stall"
   7 "bitmap beat held across a core reset"
   8 "core reset in a swath that runs on after an APB reset"
+  9 "dose link gap after a dose_ready stall of every length"
 }
 
 proc check_line {fields condition} {
@@ -264,7 +298,7 @@ foreach {number title} $titles {
   }
   lappend report "figure $number: $verdict ($title)"
 }
-lappend report "[expr {8 - $failed}] passed, $failed failed"
+lappend report "[expr {[llength $titles] / 2 - $failed}] passed, $failed failed"
 lappend report "simulations: [expr {[llength $runs] / 3}] in $elapsed s, $option(-jobs) at a time, $failed_runs failed"
 
 set handle [open [file join $option(-out) summary.txt] w]
