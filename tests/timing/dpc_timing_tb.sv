@@ -617,79 +617,15 @@ module dpc_timing_tb;
              max_of(after_later));
   endtask
 
-  // DOSE LINK AFTER A STALL
-  // Each stall starts at a different beat of the row. A gap is a run of
-  // cycles with dose_ready high and dose_valid low in the 400 cycles after
-  // dose_ready rises.
-  task automatic test_stall();
-    int lengths[12] = '{1, 2, 3, 5, 7, 10, 13, 24, 30, 50, 100, 300};
-    int bands = 60;
-    int all_gaps = 0;
-    int all_longest = 0;
-    int all_end = 0;
-    configure(3, bands);
-    start_swath(bands);
-    wait (first_dose_edge > 0);
-    repeat (600) @(posedge core_clk);
-    foreach (lengths[l]) begin
-      int most_gaps = 0;
-      int longest = 0;
-      int latest_end = 0;
-      for (int place = 0; place < 12; place++) begin
-        longint resume_edge;
-        int gaps = 0;
-        int run = 0;
-        int beat = (place * 7 + l) % 24;
-        if (dose_taken > (bands - 1) * BAND_BEATS)
-          $error("TIMING ERROR stall test ran into the end of the swath");
-        wait (dose_taken % 24 == beat);
-        dose_ready <= 1'b0;
-        repeat (lengths[l]) @(posedge core_clk);
-        dose_ready <= 1'b1;
-        resume_edge = core_edge($realtime) + 1;
-        gap_edges.delete();
-        gap_watch = 1'b1;
-        repeat (400) @(posedge core_clk);
-        gap_watch = 1'b0;
-        foreach (gap_edges[i]) begin
-          if (i == 0 || gap_edges[i] != gap_edges[i - 1] + 1) begin
-            gaps++;
-            run = 0;
-          end
-          run++;
-          if (run > longest)
-            longest = run;
-          if (gap_edges[i] - resume_edge + 1 > latest_end)
-            latest_end = gap_edges[i] - resume_edge + 1;
-        end
-        if (gaps > most_gaps)
-          most_gaps = gaps;
-      end
-      $display("FIGURE stall_gap length=%0d samples=12 gaps_max=%0d gap_max=%0d end_max=%0d",
-               lengths[l], most_gaps, longest, latest_end);
-      if (most_gaps > all_gaps) all_gaps = most_gaps;
-      if (longest > all_longest) all_longest = longest;
-      if (latest_end > all_end) all_end = latest_end;
-    end
-    $display("FIGURE stall_gap length=1-300 samples=%0d gaps_max=%0d gap_max=%0d end_max=%0d",
-             12 * $size(lengths), all_gaps, all_longest, all_end);
-  endtask
-
-  // DOSE LINK AFTER A STALL, EVERY LENGTH
-  // Stalls of every length from +length_from to +length_to. By default each
-  // starts at every beat of a row, one after another in one swath. +fresh
-  // gives each its own swath, 600 cycles after the first beat, and +early
-  // right after the first 1 to 24 beats. +align puts a first stall of 0 to
-  // 23 cycles 400 cycles ahead of each, which moves the phase of the row
-  // buffers against the frame. +from_start holds dose_ready low from the edge
-  // that accepts START, and +late=1 starts one stall a length in the last 72
-  // beats of a one-band swath. +late=2 first holds dose_ready low for 1,600
-  // cycles, which fills the ring, and then starts one stall a length in the
-  // last 1,600 beats of a two-band swath, where the ring drains. settle is the number of cycles from the stall's first to
-  // the last in which a bitmap beat was taken, a beat entered a bitmap row,
-  // a refill ended, row_ready changed, a read, write or job left the
-  // sequencer, an output read was issued or on its way, or a beat moved out
-  // of a row buffer.
+  // ONE STALL
+  // A stall starts when dose_taken mod 24 equals beat, when dose_taken equals
+  // beat for a beat of 24 or more, or at START's access edge for beat -1. A
+  // gap is a run of cycles with dose_ready high and dose_valid low in the 400
+  // cycles after dose_ready rises, before the swath's last beat. settle is
+  // the number of cycles from the stall's first to the last in which a
+  // bitmap beat was taken, a beat entered a bitmap row, a refill ended,
+  // row_ready changed, a read, write or job left the sequencer, an output
+  // read was issued or on its way, or a beat moved out of a row buffer.
   longint activity_edge = -1;
   bit activity_watch = 1'b0;
   logic activity_row_ready;
@@ -748,6 +684,56 @@ module dpc_timing_tb;
     end
   endtask
 
+  // DOSE LINK AFTER A STALL
+  // Twelve lengths, each stall starting at a different beat of the row.
+  task automatic test_stall();
+    int lengths[12] = '{1, 2, 3, 5, 7, 10, 13, 24, 30, 50, 100, 300};
+    int bands = 60;
+    int all_gaps = 0;
+    int all_longest = 0;
+    int all_end = 0;
+    configure(3, bands);
+    start_swath(bands);
+    wait (first_dose_edge > 0);
+    repeat (600) @(posedge core_clk);
+    foreach (lengths[l]) begin
+      int most_gaps = 0;
+      int longest = 0;
+      int latest_end = 0;
+      for (int place = 0; place < 12; place++) begin
+        int gaps, run_longest, run_end, settle;
+        int beat = (place * 7 + l) % 24;
+        if (dose_taken > (bands - 1) * BAND_BEATS)
+          $error("TIMING ERROR stall test ran into the end of the swath");
+        stall_sample(lengths[l], beat, gaps, run_longest, run_end, settle);
+        if (gaps > most_gaps)
+          most_gaps = gaps;
+        if (run_longest > longest)
+          longest = run_longest;
+        if (run_end > latest_end)
+          latest_end = run_end;
+      end
+      $display("FIGURE stall_gap length=%0d samples=12 gaps_max=%0d gap_max=%0d end_max=%0d",
+               lengths[l], most_gaps, longest, latest_end);
+      if (most_gaps > all_gaps) all_gaps = most_gaps;
+      if (longest > all_longest) all_longest = longest;
+      if (latest_end > all_end) all_end = latest_end;
+    end
+    $display("FIGURE stall_gap length=1-300 samples=%0d gaps_max=%0d gap_max=%0d end_max=%0d",
+             12 * $size(lengths), all_gaps, all_longest, all_end);
+  endtask
+
+  // DOSE LINK AFTER A STALL, EVERY LENGTH
+  // Stalls of every length from +length_from to +length_to. By default each
+  // starts at every beat of a row, one after another in one swath. +fresh
+  // gives each its own swath, 600 cycles after the first beat, and +early
+  // right after the first 1 to 24 beats. +align puts a first stall of 0 to
+  // 23 cycles 400 cycles ahead of each, which moves the phase of the row
+  // buffers against the frame. +from_start holds dose_ready low from the edge
+  // that accepts START, and +late=1 starts one stall a length in the last 72
+  // beats of a one-band swath. +late=2 first holds dose_ready low for 1,600
+  // cycles, which fills the ring, and then starts one stall a length in the
+  // last 1,600 beats of a two-band swath, where the ring drains.
   task automatic test_stall_sweep();
     int passes = 3;
     int length_from = 1;
