@@ -392,9 +392,17 @@ buffer empties, which is 24 cycles before the other buffer runs dry.
 
 After ``dose_ready`` has been low, the refill read still waits for the
 frame's output slot, so the stream can leave a gap before it sends a beat in
-every cycle again. In run ``rtl_timing_01`` every stall from 1 to 300 cycles
-left at most one gap, of at most 13 cycles, ending within 63 cycles of
-``dose_ready`` rising.
+every cycle again. With ``bm_valid`` high whenever ``bm_ready`` is, a stall
+of any length, at any beat of the swath or with ``dose_ready`` low from
+START, leaves at most one gap, of at most 13 cycles, ending within 63 cycles
+of ``dose_ready`` rising. The length stops mattering once the ring, both row
+buffers and the input assembler are full: no beat, access or load moves
+after cycle 1,492 of a stall that starts after the first beat, or after
+cycle 1,695 counted from START. From then on only the frame phase advances,
+so a longer stall ends in the state of one shorter by a multiple of 24
+cycles. Run ``rtl_timing_02`` measured every length from 1 to 2,000 cycles
+at every beat of a row and 320 to 2,400 cycles from START, at each ``LANES``
+and ``PASSES``.
 
 Dose ceiling (added by ECO 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

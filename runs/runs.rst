@@ -107,8 +107,10 @@ top's surviving mutants traced to the ports, scan shift after idle) and
 `vt_guard_01`_ (the guard band of the threshold swap, the flow's timer against
 sign-off and flat timing), `vt_guard_02`_ (the same tables and the swap's
 windows rebuilt by ``make vt-guard``), `drc_vt_01`_ (more DRC draws on
-release 1.4.1's tile) and `rtl_timing_01`_ (link, APB and reset timing that
-the documents state, measured in RTL simulation by ``make rtl-timing``).
+release 1.4.1's tile), `rtl_timing_01`_ (link, APB and reset timing that
+the documents state, measured in RTL simulation by ``make rtl-timing``) and
+`rtl_timing_02`_ (the dose link's gap after a stall of every length up to
+2,000 cycles, and why longer stalls add nothing).
 
 .. _synth_lanes: synth_lanes.rst
 .. _slices_01: slices_01.rst
@@ -127,3 +129,4 @@ the documents state, measured in RTL simulation by ``make rtl-timing``).
 .. _vt_guard_02: vt_guard_02.rst
 .. _drc_vt_01: drc_vt_01.rst
 .. _rtl_timing_01: rtl_timing_01.rst
+.. _rtl_timing_02: rtl_timing_02.rst

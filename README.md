@@ -67,7 +67,7 @@ Closed:
 - The threshold swap at both levels as a scripted stage on the routed databases, every wire kept, with a floor for each mode and corner ([`vt_02`](runs/vt_02.rst); specification, Leakage recovery).
 - ECO 2 on release 1.4.1's top: the APB block's synchronizers of `ack`, `done` and the core reset keep their state across an APB reset, and KERNEL compares the whole coefficient sum. No base cell moves and 42 cells are added; the testbench cases fail on release 1.4.1's RTL and pass on ECO 2's, and the top is proved equal to the patched RTL ([`eco2_01`](runs/eco2_01.rst); design review, ECO 2 review).
 - SIGNOFF PASS at `dpc_tile_vt` and `dpc_top_eco2` in whole runs, every slack within 0.25 ps of release 1.4.1 ([`signoff_eco2_01`](runs/signoff_eco2_01.rst)).
-- The documents give the RTL's first-beat latency and the link, APB and reset timing that verification needs, each measured by `make rtl-timing` ([`rtl_timing_01`](runs/rtl_timing_01.rst)).
+- The documents give the RTL's first-beat latency and the link, APB and reset timing that verification needs, each measured by `make rtl-timing` ([`rtl_timing_01`](runs/rtl_timing_01.rst)); the dose link's gap after a stall is bounded for a stall of any length ([`rtl_timing_02`](runs/rtl_timing_02.rst)).
 - Specification, interface description, design review and integration notes ([`doc/`](doc/)).
 
 Open:
@@ -82,7 +82,7 @@ Open:
 - ECO 1 adds 336 registers to the spine and banks, repeats the release ECO's router check, and takes a fixed 178 ps tile clock share ([`eco1_01`](runs/eco1_01.rst)).
 - The hand-off model's port slack differs from the block's by up to 50 ps.
 - DRC read 69 of the tile's 70 windows and 454 of ECO 2's 1,536 top windows (30%, two draws), not the whole die ([`drc_vt_01`](runs/drc_vt_01.rst), [`release_08`](runs/release_08.rst)).
-- The timing figures of `make rtl-timing` beyond the first beat and band time are measured at LANES = 4 only, on the RTL.
+- The timing figures of `make rtl-timing` other than the first beat, the band time and the dose link's gap after a stall are measured at LANES = 4 only, and all on the RTL. The gap's sweep took one start beat for each stall length near the swath's end and no second stall within 400 cycles of a first, and its extension to any length is an argument from the RTL, not a proof ([`rtl_timing_02`](runs/rtl_timing_02.rst)).
 - This checkout builds releases 1.2, 1.3, 1.4.1 and 1.5; release 1.4's layouts come from its own checkout (tag v1.4).
 
 ## Building and testing
