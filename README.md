@@ -98,10 +98,8 @@ placed database, the own floorplan, scan, slice, reset, SLVT and idle-power
 checks, and the equivalence proofs of the last netlists, of ECO 1, of the
 swapped netlists, of ECO 2 and of the Booth mutant, in three lanes at a
 pinned 15 threads. `.ci/run` calls it on a clean clone with an empty `HOME`
-on this machine (15 cores). It passed in 37 minutes (2,226 s) on a clean
-clone of commit 79f059f, at low priority beside the release run
-`release_08`; after that commit only documents, run records and two
-makefile comments changed.
+on this machine (15 cores). It passed in 32 minutes (1,900 s) on a clean
+clone of commit 051c154; after that commit only this sentence changed.
 
 `make signoff` rebuilds release 1.2's levels from a clean checkout to GDS,
 ECO 1, the threshold swap at both levels and ECO 2, runs `signoff run
