@@ -20,7 +20,8 @@ the harness before this change, run beside it on the same sources;
 the other 126 are the stall sweep (``+test=stall_sweep``), 14 at each of
 the nine pairs of ``LANES`` (4, 3, 2) and ``PASSES`` (1, 2, 3). The
 harness of commit 31e5855, before its fixed-length stall test took the
-sweep's stall task, gave every figure line of this run as well.
+sweep's stall task, gave every figure line of this run as well, and so did
+the harness after its sweep picked each stall's start in one place (461 s).
 
 =================  =======================================  ==========  ====  =========  ==========  ========
 Start of the       Lengths, start beats                     Stalls      Gaps  Longest    Gap ends    Settle

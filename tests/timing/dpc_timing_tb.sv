@@ -763,22 +763,21 @@ module dpc_timing_tb;
     for (int length = length_from; length <= length_to; length++) begin
       for (int shift = 0; shift < (align ? 24 : 1); shift++) begin
         for (int beat = 0; beat < ((from_start || late) ? 1 : 24); beat++) begin
-          int gaps, longest, latest_end, settle;
-          if (from_start) begin
+          int gaps, longest, latest_end, settle, start;
+          if (fresh || samples == 0) begin
             configure(passes, bands);
-            dose_ready = 1'b0;
+            if (from_start)
+              dose_ready = 1'b0;
             start_swath(bands);
-            stall_sample(length, -1, gaps, longest, latest_end, settle);
-          end else if (fresh || samples == 0) begin
-            configure(passes, bands);
-            start_swath(bands);
-            wait (first_dose_edge > 0);
-            if (!early)
-              repeat (600) @(posedge core_clk);
-            if (late == 2) begin
-              dose_ready <= 1'b0;
-              repeat (1600) @(posedge core_clk);
-              dose_ready <= 1'b1;
+            if (!from_start) begin
+              wait (first_dose_edge > 0);
+              if (!early)
+                repeat (600) @(posedge core_clk);
+              if (late == 2) begin
+                dose_ready <= 1'b0;
+                repeat (1600) @(posedge core_clk);
+                dose_ready <= 1'b1;
+              end
             end
           end
           if (!late && dose_taken > (bands - 1) * BAND_BEATS)
@@ -791,12 +790,12 @@ module dpc_timing_tb;
             end
             repeat (400) @(posedge core_clk);
           end
-          if (late == 1)
-            stall_sample(length, dose_total - 1 - (length * 7) % 72, gaps, longest, latest_end, settle);
-          else if (late == 2)
-            stall_sample(length, dose_total - 1 - (length * 7) % 1600, gaps, longest, latest_end, settle);
-          else if (!from_start)
-            stall_sample(length, beat, gaps, longest, latest_end, settle);
+          // dose_total is the new swath's only once it has started.
+          start = from_start ? -1
+                : (late == 1) ? dose_total - 1 - (length * 7) % 72
+                : (late == 2) ? dose_total - 1 - (length * 7) % 1600
+                : beat;
+          stall_sample(length, start, gaps, longest, latest_end, settle);
           samples++;
           if (gaps > all_gaps) all_gaps = gaps;
           if (longest > all_longest) all_longest = longest;

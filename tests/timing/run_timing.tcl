@@ -89,24 +89,18 @@ set runs {
 foreach lanes {4 3 2} {
   foreach passes {1 2 3} {
     set tag l${lanes}_p$passes
+    set sweep "+test=stall_sweep +passes=$passes +watchdog_ns=1e12"
     foreach {from to} {1 500 501 1000 1001 1500 1501 2000} {
-      lappend runs sweep_${tag}_mid_$from $lanes \
-        "+test=stall_sweep +passes=$passes +fresh=1 +length_from=$from +length_to=$to +watchdog_ns=1e12"
-      lappend runs sweep_${tag}_early_$from $lanes \
-        "+test=stall_sweep +passes=$passes +early=1 +length_from=$from +length_to=$to +watchdog_ns=1e12"
+      lappend runs sweep_${tag}_mid_$from $lanes "$sweep +fresh=1 +length_from=$from +length_to=$to"
+      lappend runs sweep_${tag}_early_$from $lanes "$sweep +early=1 +length_from=$from +length_to=$to"
     }
     foreach {from to} {1 1000 1001 2000} {
-      lappend runs sweep_${tag}_running_$from $lanes \
-        "+test=stall_sweep +passes=$passes +length_from=$from +length_to=$to +watchdog_ns=1e12"
+      lappend runs sweep_${tag}_running_$from $lanes "$sweep +length_from=$from +length_to=$to"
     }
-    lappend runs sweep_${tag}_align $lanes \
-      "+test=stall_sweep +passes=$passes +align=1 +length_from=1 +length_to=64 +watchdog_ns=1e12"
-    lappend runs sweep_${tag}_start $lanes \
-      "+test=stall_sweep +passes=$passes +from_start=1 +length_from=320 +length_to=2400 +watchdog_ns=1e12"
-    lappend runs sweep_${tag}_late $lanes \
-      "+test=stall_sweep +passes=$passes +late=1 +length_from=1 +length_to=2000 +watchdog_ns=1e12"
-    lappend runs sweep_${tag}_drain $lanes \
-      "+test=stall_sweep +passes=$passes +late=2 +length_from=1 +length_to=2000 +watchdog_ns=1e12"
+    lappend runs sweep_${tag}_align $lanes "$sweep +align=1 +length_from=1 +length_to=64"
+    lappend runs sweep_${tag}_start $lanes "$sweep +from_start=1 +length_from=320 +length_to=2400"
+    lappend runs sweep_${tag}_late $lanes "$sweep +late=1 +length_from=1 +length_to=2000"
+    lappend runs sweep_${tag}_drain $lanes "$sweep +late=2 +length_from=1 +length_to=2000"
   }
 }
 
