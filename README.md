@@ -99,7 +99,8 @@ checks, and the equivalence proofs of the last netlists, of ECO 1, of the
 swapped netlists, of ECO 2 and of the Booth mutant, in three lanes at a
 pinned 15 threads. `.ci/run` calls it on a clean clone with an empty `HOME`
 on this machine (15 cores). It passed in 32 minutes (1,900 s) on a clean
-clone of commit 051c154; after that commit only this sentence changed.
+clone of commit 051c154; after that commit only this sentence, the RTL
+timing harness (`make rtl-timing`, outside CI) and its run record changed.
 
 `make signoff` rebuilds release 1.2's levels from a clean checkout to GDS,
 ECO 1, the threshold swap at both levels and ECO 2, runs `signoff run
